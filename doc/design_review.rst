@@ -1,0 +1,151 @@
+Daisy-LFE design review
+=======================
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by working concrete cases through it. The first review gave
+DR1 to DR8, the second R2-1 to R2-4. Each row below has its failing case, the
+fix now in the specification, and the testbench run (a ``+test=`` plusarg of
+the top-level testbench), assertion, model check (``make model``) or run record
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A selector holds miss A for partition 3 with miss B for partition 6
+       behind it. A wins, the head register moves on to B, and the crossbar,
+       reading with the registered grant one cycle later, sends B's key on
+       ``preq_3``. A is never sent, B goes twice, and a fill at partition 3
+       would cache B's key with A's answer in all twelve caches.
+     - high
+     - An issue register per selector copies the arbitrated entry every cycle
+       with no enable. The crossbar, the return path and the fill unit read
+       it with the registered grant. Only the head request is on the loop.
+     - ``+test=dr1``: back-to-back misses to different partitions from one
+       selector under contention, every ``preq_`` and every fill checked
+       against its key
+   * - DR2
+     - A stall that reaches the selector a cycle late leaves two lookups
+       already past the RAM with no register to land in, and ``rd_out`` is
+       unknown a cycle later. Two packets never get a result.
+     - high
+     - Three-entry request queue. A read is issued only when the registered
+       free count covers the reads in flight. Hits bypass a held miss and the
+       order on ``res_`` is free.
+     - ``+test=dr2``: holds of 1, 2 and 11 cycles with hits and misses behind,
+       exactly one result per accepted key
+   * - DR3
+     - The kit's RAM models OR each write into the row. An unknown power-up
+       row stays unknown after the reset sweep, a fill of K over A leaves
+       A OR K and can give a false hit, and no sweep clears a valid bit.
+     - high
+     - The project's own models of both macros overwrite, give unknown read
+       data after an idle or write cycle, and corrupt on an unknown address
+       or enable. The specification says why the kit's are not used.
+     - the project's models in every RTL and netlist run, a way replacement
+       inside ``+test=dr2`` that checks the old key then misses, and the
+       four-state reset run
+   * - DR4
+     - After one commit both toggles are 1. A one-cycle ``hresetn`` clears
+       the hclk toggle after the clk side has left its view of the reset, so
+       the clk side sees an edge and commits the shadow. A short ``rst_n``
+       clears the clk reference the same way. Either makes a phantom commit.
+     - high
+     - Each side synchronizes the other's reset and stretches it over the far
+       side's synchronizers. While a side is in reset or sees the other in
+       reset, its received-toggle reference follows the toggle instead of
+       reacting.
+     - ``+test=resets``: each reset alone in mid-traffic, mid-commit and
+       mid-read, then an access in the first cycle after it, and the message
+       model under ``make model``
+   * - DR5
+     - Hits and returning misses reach ``res_`` in the same cycles. With
+       alternating misses and hits on one selector, two results a cycle come
+       for 12 cycles, and a queue able to absorb a full round trip would need
+       about 18 entries per selector.
+     - medium
+     - A miss result always takes the selector's ``res_`` slot. Hits use the
+       free slots through a four-entry output queue, and reads stop from
+       registered state before it overflows.
+     - ``+test=dr5``: alternating bursts of hits and misses at full rate, no
+       lost or duplicated result, cycles with ``ing_ready`` low counted
+   * - DR6
+     - A two-flop reset synchronizer on the slave keeps it in reset for two
+       ``hclk`` cycles after the bus. A write in the first cycle after
+       ``hresetn`` gets OKAY from reset values and never happens.
+     - medium
+     - ``hresetn`` is the hclk side's synchronous reset directly. The fabric
+       releases it in step with ``hclk``, as the integration notes require.
+     - ``+test=resets``: AHB write and read in the first cycle after
+       ``hresetn``, checked by readback
+   * - DR7
+     - At 14 selectors all on one partition, the last waits 13 cycles under
+       any arbiter that grants once a cycle, so a fixed 11-retry check fails.
+     - low
+     - The bound is ``NUM_SELECTORS - 1``, and the count stays at 12, where
+       it is 11.
+     - the retry assertion in ``+test=one_partition``, and the pipeline
+       model's retry bound
+   * - DR8
+     - The size table left out the request, issue and output queue registers
+       and the fill contexts, about 4,800 to 7,200 flops, and the cell area
+       was short by about 2,000 um2 and the outline by about 5 x 8 um.
+     - low
+     - The size table and the outline estimate were updated. The outline is
+       fixed at RTL freeze from the measured area.
+     - the first synthesis run record (``runs/``), with cells and area by
+       unit
+   * - R2-1
+     - ``hresetn`` ends and the master reads a counter at once. The request
+       toggle reaches the clk side while it still sees the stretched hclk
+       reset, so it only follows the toggle. No acknowledge comes and the bus
+       hangs. A commit issued then is lost the same way.
+     - high
+     - After ``hresetn`` the slave holds ``ahb_hreadyout`` low on COMMIT and
+       RO clk accesses until LINK_READY shows that the clk side has seen the
+       end of the reset.
+     - ``+test=resets``: a counter read and a commit in the first cycle after
+       ``hresetn`` both complete, and the message model
+   * - R2-2
+     - A key is range-selected with the old boundaries just before a commit
+       and tag-compared after it, so its miss took the new epoch. The old
+       partition's answer is then cached under the new epoch and served until
+       the next commit.
+     - high
+     - The request epoch is sampled with the boundaries used for the compare
+       and carried with the miss. Hits still compare against the current
+       epoch.
+     - ``+test=commit``: keys at the commit cycle and commits in mid-traffic,
+       no old next hop after EPOCH shows the new epoch, and the pipeline
+       model
+   * - R2-3
+     - A commit waits behind a sweep with its boundaries only in the shadow.
+       ``hresetn`` alone clears the shadow, and the clk side later applies the
+       cleared values, routing live traffic wrongly.
+     - high
+     - The clk side copies the boundaries into its staged copy when the
+       commit arrives and applies it from there. The shadow has no reset.
+     - ``+test=resets``: ``hresetn`` while a commit is staged and while one
+       is pending, applied boundaries checked against those issued, and the
+       message model
+   * - R2-4
+     - After ``rst_n`` alone the committed boundaries reset while the
+       neighbor's tables keep their split. ``ing_ready`` rose after the
+       256-cycle sweep, and keys went to the wrong partition and wrong next
+       hops were delivered and cached until software committed again.
+     - high
+     - ``ing_ready`` stays 0 until the reset sweep has ended and a commit has
+       loaded the boundaries (TABLE_READY), at power-up too.
+     - ``+test=resets``: no key taken after ``rst_n`` or at power-up before a
+       commit, and the pipeline model
+
+The first review also noted, without a failing case, that the grant loop closes
+with little margin at the ECO clock. Only the head request stays on the loop,
+and it is placed and timed first. That is followed in the synthesis and
+placement run records.

@@ -381,6 +381,44 @@ in every cycle. ``res_tag`` and ``res_next_hop`` are not defined while
   were accepted, and miss results of one selector leave in the order of their
   requests, but hits overtake held misses and misses can overtake queued hits.
 
+RAM reads
+~~~~~~~~~
+
+Each selector reads its cache once for every key it takes, in the order taken,
+with at most one read per edge. The read of the next waiting key goes ahead at
+an edge unless one of these holds, each decided from registers loaded at the
+edge before:
+
+- a cache write takes that edge,
+- the request queue's free count (three less the misses it holds) is less than
+  one plus the reads in flight, which is one if a read went ahead at the edge
+  before and none otherwise,
+- the hits waiting in the output queue plus the reads in flight are four or
+  more.
+
+A miss is held in the request queue from the edge after its read to the edge
+that ends its arbitration cycle, two cycles before its ``preq_`` cycle. A
+selector that holds one or two misses and has no read in flight therefore
+reads its next key at once. For example, a hit taken while its selector holds
+two misses, with no other key waiting or in flight, leaves 4 cycles after its
+handshake, or 5 if a cache write took its read edge, as long as the output
+queue is empty and no miss result takes its ``res_`` slot. With three misses
+held, no key is read until one of them is granted.
+
+Cache replacement
+~~~~~~~~~~~~~~~~~
+
+A fill writes its key into the victim way that the contention's winner chose
+at its lookup, and writes the other way back as the winner read it
+(specification, Cache). Where both ways hold entries of the current epoch, the
+winner's alternating bit picks the victim. Each selector's alternating bit is 0
+after ``rst_n`` and flips on every miss that the selector enqueues. Every
+enqueued miss is sent on ``preq_`` once, so the bit that a key uses is the
+parity of the requests that its selector sent since the reset for keys looked
+up before it. When two selectors with equal bits fill the keys of one set one
+at a time, the key that each fill evicts follows from this, whichever of them
+wins.
+
 Latencies
 ~~~~~~~~~
 
@@ -409,9 +447,9 @@ selector requests the same partition, and no read is held.
        queue is empty and no miss result takes that cycle's slot
      - 4
    * - RAM read of a key
-     - a key accepted in cycle h is read at edge h + 2. If a cache write or a
-       held read takes that edge, it is read at the first later edge that is
-       free.
+     - a key accepted in cycle h is read at edge h + 2. If that edge is taken
+       by a cache write or the read is held (RAM reads), it is read at the
+       first later edge at which neither holds.
      -
    * - fill latency (``fill_latency_cycles``)
      - the result is on ``pres`` in cycle c and the cache write edge in every

@@ -70,7 +70,9 @@ class Cache:
     """One selector's cache as the ports see it.
 
     Every selector holds the same rows, so one instance stands for all
-    twelve. The alternating bit is per selector and is passed in.
+    twelve. The alternating bit is per selector and is passed in. It is 0
+    after rst_n and flips on every miss that its selector enqueues, so a
+    lookup uses the parity of that selector's earlier misses.
     """
 
     def __init__(self):

@@ -11,7 +11,7 @@ module daisy_lfe_tb;
   localparam int TAGS = 256;
   localparam int SLOTS = 16;
   localparam int COOKIES = 8192;
-  localparam int DIRECTED_ROWS = 1172;
+  localparam int DIRECTED_ROWS = 2442;
   localparam int WORKLOAD_ROWS = 65536;
   localparam int WORKLOAD_DRAWS = 122000;
   localparam logic [23:0] NO_ROUTE = 24'hFFFFFF;
@@ -23,6 +23,13 @@ module daisy_lfe_tb;
   localparam int MOVER_ROW = 516;
   localparam int CROWD5_ROW = 532;
   localparam int CROWD2_ROW = 1012;
+  localparam int BOUNDARY_ROW = 1172;
+  localparam int BOUNDARY_KEYS = 113;
+  localparam int EVICT_ROW = 1285;
+  localparam int EVICT_KEYS = 5;
+  localparam int EVICTION_STEPS = 9;
+  localparam int RIVAL_ROW = 1290;
+  localparam int RIVAL_KEYS = 1152;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -171,6 +178,7 @@ module daisy_lfe_tb;
   logic [15:0] workload_stream [0:WORKLOAD_DRAWS-1];
   logic [63:0] table_bounds [0:VERSIONS*BOUNDS-1];
   logic [11:0] replacement [0:3];          // per fill: keys that must hit, keys that may, hits
+  logic [15:0] eviction [0:EVICTION_STEPS-1];   // per fill: key, alternating bit, keys that hit
 
   function automatic logic [63:0] row_key(int row);
     if (row < DIRECTED_ROWS) return directed_rows[row][183:120];
@@ -319,7 +327,9 @@ module daisy_lfe_tb;
   longint results_since_reset = 0;
   longint last_hit_accept [N];
   longint last_miss_request [N];
+  longint misses [N];                      // the selector's alternating bit is their parity
   longint keys_lost = 0;
+  int clk_reads_okay = 0;                  // its parity is the read acknowledge toggle
 
   // measurements
   longint ready_low [N];
@@ -401,6 +411,7 @@ module daisy_lfe_tb;
       hits[s] = 0;
       last_hit_accept[s] = 0;
       last_miss_request[s] = 0;
+      misses[s] = 0;
     end
     for (int p = 0; p < P; p++) begin
       requests[p] = 0;
@@ -408,6 +419,7 @@ module daisy_lfe_tb;
     expected_missing = 0;
     expected_unexpected = 0;
     results_since_reset = 0;
+    clk_reads_okay = 0;
     commit_since_reset = 1'b0;
     oldest_live_commit = commit_versions.size();
     recompute_live_mask();
@@ -465,6 +477,7 @@ module daisy_lfe_tb;
         end
         ent_requested[tag] = 1'b1;
         ent_request_cycle[tag] = cycle;
+        misses[sel]++;
         if (int'(cycle - ent_accept[tag]) < request_latency_min) request_latency_min = int'(cycle - ent_accept[tag]);
         if (int'(cycle - ent_accept[tag]) > request_latency_max) request_latency_max = int'(cycle - ent_accept[tag]);
         answer = partition_answer(ent_row[tag], p);
@@ -846,6 +859,7 @@ module daisy_lfe_tb;
     read_data = ahb_reply_data;
     status = ahb_reply_status;
     waits = ahb_reply_waits;
+    if (!write && status == AHB_OKAY && waits_allowed(address) && address != REG_COMMIT) clk_reads_okay++;
   endtask
 
   function automatic bit waits_allowed(logic [11:0] address);
@@ -1065,6 +1079,13 @@ module daisy_lfe_tb;
     probe(row, s, EXPECT_HIT, hit);
   endtask
 
+  // one more miss of its own gives a selector the alternating bit wanted
+  task automatic set_alternating_bit(input int s, input bit value, input int part);
+    if (misses[s] % 2 == longint'(value)) return;
+    void'(offer(s, fresh_row(part), EXPECT_MISS, cycle + 1));
+    wait_drained(100);
+  endtask
+
   // COUNTERS
   task automatic check_counters(input int contention_expected[P], input longint fills_written_expected,
                                 input longint fills_dropped_expected);
@@ -1251,6 +1272,32 @@ module daisy_lfe_tb;
     check_counters_loose();
   endtask
 
+  // TEST: RANGES
+  // Keys at every boundary, one below and above it, and 2^32 either side, on every
+  // selector under each table version. They are looked up while the commit sweep runs,
+  // when no fill is written, so every lookup misses and its partition is checked.
+  task automatic test_ranges();
+    logic [31:0] data;
+    bring_up(0);
+    for (int version = 0; version < VERSIONS; version++) begin
+      if (version > 0) begin
+        program_table(version);
+        commit_write(version, AHB_OKAY);
+        settle_epoch(version + 1, 200);
+      end
+      for (int s = 0; s < N; s++) begin
+        for (int i = 0; i < BOUNDARY_KEYS; i++) begin
+          void'(offer(s, BOUNDARY_ROW + (i + 9 * s) % BOUNDARY_KEYS, EXPECT_MISS, cycle + 1));
+        end
+      end
+      wait_drained(2000);
+      reg_read(REG_STATUS, data, AHB_OKAY);
+      if (!data[STATUS_SWEEP_ACTIVE]) fail($sformatf("ranges: table %0d keys not done within its sweep", version));
+    end
+    wait_quiet();
+    check_counters_loose();
+  endtask
+
   // TEST: ONE PARTITION
   task automatic check_retry_window(input int part, input bit [N-1:0] group, input bit full);
     longint first;
@@ -1413,6 +1460,8 @@ module daisy_lfe_tb;
     longint last;
     bit hit;
     int kind;
+    int first_selector;
+    int evict_cookies[EVICT_KEYS];
     behind = '{EXPECT_HIT, EXPECT_ANY, EXPECT_HIT, EXPECT_HIT, EXPECT_ANY, EXPECT_HIT, EXPECT_ANY, EXPECT_HIT};
     holds = '{1, 2, 11};
     miss_part = 0;
@@ -1472,8 +1521,92 @@ module daisy_lfe_tb;
                        replacement[i][3:0]));
       end
     end
+
+    // EVICTION ORDER
+    // Keys of one set are filled one at a time. Both contenders are first given the
+    // scripted alternating bit, so the winner picks the model's victim, and exactly
+    // the model's keys hit after each fill.
+    for (int step = 0; step < EVICTION_STEPS; step++) begin
+      first_selector = 4 + (2 * step) % 8;
+      set_alternating_bit(first_selector, eviction[step][8], step % 2);
+      set_alternating_bit(first_selector + 1, eviction[step][8], step % 2);
+      fill_key(EVICT_ROW + int'(eviction[step][15:12]), first_selector, first_selector + 1);
+      for (int i = 0; i < EVICT_KEYS; i++) begin
+        evict_cookies[i] = offer(i, EVICT_ROW + i, eviction[step][i] ? EXPECT_HIT : EXPECT_MISS, cycle + 1);
+      end
+      wait_drained(200);
+      present = 0;
+      for (int i = 0; i < EVICT_KEYS; i++) begin
+        if (done_hit[evict_cookies[i]]) present++;
+      end
+      if (present != 2 - int'(step == 0)) begin
+        fail($sformatf("dr2: %0d keys of one set hit after fill %0d", present, step));
+      end
+    end
+    wait_quiet();
+    hit_behind_held_misses();
     wait_quiet();
     check_counters_loose();
+  endtask
+
+  // A HIT BEHIND TWO HELD MISSES
+  // The selector just below keeps partition 5 busy with keys of its own, so each of a
+  // selector's two misses for it waits up to eleven cycles. A read still goes ahead with
+  // two misses queued and none in flight, so a hit behind them leaves 4 cycles after its
+  // key, or 5 when a cache write takes its read edge. Three starting phases of the
+  // rotating priority make sure that in one of them the first miss is still held two
+  // cycles after the hit is taken.
+  task automatic hit_behind_held_misses();
+    int hit_rows[3];
+    int miss_rows[$];
+    int held;
+    int held_all;
+    int rival;
+    int cookie_first;
+    int cookie_second;
+    int cookie_hit;
+    int rival_row;
+    longint start;
+    longint taken;
+
+    // hits in sets 252 to 254, which none of the partition 5 keys below use
+    for (int j = 0; j < 3; j++) begin
+      hit_rows[j] = pool_row(3, 60 + j);
+      fill_key(hit_rows[j], 2 * j, 2 * j + 1);
+    end
+    for (int j = 0; j < 3; j++) expect_hit(hit_rows[j], 8 + j);
+    for (int i = 0; i < 480; i++) begin
+      if (i % 256 < 252) miss_rows.push_back(CROWD5_ROW + i);
+    end
+    rival_row = RIVAL_ROW;
+    held_all = 0;
+
+    for (int s = 0; s < N; s++) begin
+      rival = (s + N - 1) % N;
+      held = 0;
+      for (int k = 0; k < 3; k++) begin
+        start = cycle + 10;
+        while (start % N != 4 * k) start++;
+        if (rival_row + 32 > RIVAL_ROW + RIVAL_KEYS) $fatal(1, "keys for partition 5 used up");
+        for (int i = 0; i < 32; i++) void'(offer(rival, rival_row + i, EXPECT_MISS, start - 6));
+        rival_row += 32;
+        cookie_first = offer(s, miss_rows.pop_front(), EXPECT_MISS, start);
+        cookie_second = offer(s, miss_rows.pop_front(), EXPECT_MISS, start + 1);
+        cookie_hit = offer(s, hit_rows[k], EXPECT_HIT, start + 5);
+        wait_drained(200);
+        if (!done_valid[cookie_first] || !done_valid[cookie_second] || !done_valid[cookie_hit]) continue;
+        taken = done_accept[cookie_hit];
+        if (done_accept[cookie_second] + 4 > taken || done_request[cookie_first] < taken + 4) continue;
+        held++;
+        if (done_result[cookie_hit] - taken > 5) begin
+          fail($sformatf("dr2: selector %0d, hit behind two held misses left %0d cycles after its key",
+                         s, done_result[cookie_hit] - taken));
+        end
+      end
+      if (held == 0) fail($sformatf("dr2: selector %0d never held two misses behind a hit", s));
+      held_all += held;
+    end
+    $display("dr2: in %0d of %0d rounds a hit was taken behind two held misses", held_all, 3 * N);
   endtask
 
   // TEST: DR5
@@ -1923,6 +2056,79 @@ module daisy_lfe_tb;
       settle_epoch(expected_epoch + 1, 200);
       poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
     end
+
+    // RST_N WITH THE READ ACKNOWLEDGE TOGGLED, THEN READS AS SOON AS ALLOWED
+    // An odd number of counter reads leaves the read acknowledge toggled, and the last
+    // word read is not zero. After rst_n the first read that the slave takes, and every
+    // later one, must return its own count of zero. Odd rounds poll STATUS and read in
+    // the first cycle after CLK_IN_RESET is seen low, or up to two cycles later. Even
+    // rounds read back to back through the ERROR responses. Each round starts at
+    // another phase of clk against hclk.
+    for (int k = 0; k < 8; k++) begin
+      wait_sweep_done();
+      for (int i = 0; i <= k; i++) void'(offer(0, pool_row(i % P, 43), EXPECT_ANY, cycle + 1));
+      wait_quiet();
+      if (clk_reads_okay % 2 == 1) read_counter(REG_LOOKUPS, data);
+      read_counter(REG_LOOKUPS, data);
+      if (clk_reads_okay % 2 != 1 || data == 0) fail($sformatf("resets: setup before rst_n round %0d", k));
+      repeat (k) @(negedge clk);
+      pulse_rst_n(1);
+      wait_clk_reset_entered();
+      if (k % 2 == 1) begin
+        poll_status(STATUS_CLK_IN_RESET, 1'b1, 8);
+        poll_status(STATUS_CLK_IN_RESET, 1'b0, 200);
+        repeat (k / 2 % 3) @(negedge hclk);
+        ahb_transfer(1'b0, REG_LOOKUPS + 12'h4, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+        if (status != AHB_OKAY || data != 0) begin
+          fail($sformatf("resets: LOOKUPS[1] read %0d cycles after CLK_IN_RESET fell: %s %0d", k / 2 % 3,
+                         status_name(status), data));
+        end
+      end else begin
+        status = AHB_ERROR;
+        ahb_align();
+        for (int i = 0; i < 200 && status == AHB_ERROR; i++) begin
+          ahb_transfer(1'b0, REG_LOOKUPS + 12'h4, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+        end
+        if (status != AHB_OKAY || data != 0) begin
+          fail($sformatf("resets: first LOOKUPS[1] read taken after rst_n: %s %0d", status_name(status), data));
+        end
+      end
+      ahb_transfer(1'b0, REG_LOOKUPS + 12'h8, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+      if (status != AHB_OKAY || data != 0) begin
+        fail($sformatf("resets: second read after rst_n: %s %0d", status_name(status), data));
+      end
+      recommit_after_rst_n(0, 0);
+    end
+
+    // ONE-CYCLE HRESETN PULSES AT EIGHT PHASES, EACH FOLLOWED AT ONCE BY A COUNTER READ
+    // Odd rounds put a COMMIT first, which must be applied exactly once.
+    wait_sweep_done();
+    for (int s = 0; s < N; s++) void'(offer(s, pool_row(s % P, 44), EXPECT_ANY, cycle + 1 + s));
+    wait_quiet();
+    for (int k = 0; k < 8; k++) begin
+      repeat (k + 1) @(negedge clk);
+      @(negedge hclk);
+      hresetn = 1'b0;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      if (k % 2 == 1) begin
+        ahb_transfer(1'b1, REG_COMMIT, 32'h1, 3'b010, HTRANS_NONSEQ, data, status, waits);
+        if (status != AHB_OKAY) begin
+          fail($sformatf("resets: COMMIT first after hresetn round %0d: %s", k, status_name(status)));
+        end
+        else note_commit(0);
+      end
+      ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * k), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+      if (status != AHB_OKAY || data != 32'(lookups[k])) begin
+        fail($sformatf("resets: LOOKUPS[%0d] first after hresetn round %0d: %s %0d, expected %0d", k, k,
+                       status_name(status), data, lookups[k]));
+      end
+      if (waits > 16 + CLK_READ_WAIT_LIMIT) fail($sformatf("resets: read after hresetn waited %0d cycles", waits));
+      if (k % 2 == 1) begin
+        settle_epoch(expected_epoch + 1, 200);
+        wait_sweep_done();
+      end
+    end
   endtask
 
   // after rst_n: no commit of its own, the next reads return their own data,
@@ -2081,13 +2287,26 @@ module daisy_lfe_tb;
     contention[5]++;
     dropped++;
 
+    // the same at every partition, and the key still misses afterwards
+    for (int p = 0; p < P; p++) begin
+      drop_next[p] = 1;
+      void'(offer(p, pool_row(p, 59), EXPECT_MISS, cycle + 2));
+      void'(offer(p + 4, pool_row(p, 59), EXPECT_MISS, cycle + 2));
+      wait_drained(100);
+      wait_cycles(20);
+      void'(offer((p + 8) % N, pool_row(p, 59), EXPECT_MISS, cycle + 1));
+      wait_drained(100);
+      contention[p]++;
+      dropped++;
+    end
+
     // results nobody asked for
     inject_cycle[6] = cycle + 3;
     inject_cycle[7] = cycle + 5;
     wait_cycles(10);
     inject_cycle[6] = cycle + 3;
     wait_quiet();
-    if (expected_missing != 1 || expected_unexpected != 3) fail("registers: partition model miscounted");
+    if (expected_missing != 1 + P || expected_unexpected != 3) fail("registers: partition model miscounted");
     check_counters(contention, written, dropped);
 
     // writes to BOUND and COMMIT while a commit is pending
@@ -2123,6 +2342,7 @@ module daisy_lfe_tb;
     $readmemh("tests/cases/directed_keys.hex", directed_rows);
     $readmemh("tests/cases/tables.hex", table_bounds);
     $readmemh("tests/cases/replacement.hex", replacement);
+    $readmemh("tests/cases/eviction.hex", eviction);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (test_name == "workload") begin
       $readmemh("tests/cases/workload_keys.hex", workload_rows);
@@ -2130,6 +2350,7 @@ module daisy_lfe_tb;
     end
     if (^directed_rows[DIRECTED_ROWS - 1] === 1'bx || ^table_bounds[VERSIONS * BOUNDS - 1] === 1'bx
         || ^replacement[3] === 1'bx || replacement[3] == '0
+        || ^eviction[EVICTION_STEPS - 1] === 1'bx || eviction[EVICTION_STEPS - 1] == '0
         || directed_rows[DIRECTED_ROWS - 1] == '0) begin
       fail("vector files in tests/cases are missing or short");
       finish_run();
@@ -2148,6 +2369,7 @@ module daisy_lfe_tb;
       hits[s] = 0;
       last_hit_accept[s] = 0;
       last_miss_request[s] = 0;
+      misses[s] = 0;
     end
     for (int p = 0; p < P; p++) begin
       drop_next[p] = 0;
@@ -2172,7 +2394,7 @@ module daisy_lfe_tb;
 
     if (test_name != "workload" && test_name != "latency" && test_name != "one_partition" && test_name != "dr1"
         && test_name != "dr2" && test_name != "dr5" && test_name != "commit" && test_name != "resets"
-        && test_name != "registers") begin
+        && test_name != "registers" && test_name != "ranges") begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2182,6 +2404,8 @@ module daisy_lfe_tb;
       "resets": watchdog_cycles = 60000;
       "commit": watchdog_cycles = 20000;
       "registers": watchdog_cycles = 20000;
+      "ranges": watchdog_cycles = 20000;
+      "dr2": watchdog_cycles = 20000;
       default: watchdog_cycles = 12000;
     endcase
 
@@ -2209,6 +2433,14 @@ module daisy_lfe_tb;
     @(tests_go);
     if (test_name == "latency") begin
       test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(tests_go);
+    if (test_name == "ranges") begin
+      test_ranges();
       finish_run();
     end
   end

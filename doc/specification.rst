@@ -537,87 +537,87 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle of width W and height 1.5 W. W is chosen so that the
-starting utilization (all instance area, macros included, over the core area)
-is 58%. With our estimate of 14,000 um2 of cells and 25,280 um2 of macros the
-core is 39,280 / 0.58 = 67,700 um2, so W is about 213 um and the height about
-320 um. The die adds the core margin (about 1 um) on each side. The outline is
-fixed at RTL freeze from the measured synthesized area, and the floorplan
-script derives it the same way.
+starting utilization (synthesized cells and macros over the core area) is 58%.
+The floorplan script derives it from the synthesized netlist. At the first
+synthesis of the full RTL (run record r01) the cells take 11,189 um2 and the
+macros 25,281 um2, so the core is 36,470 / 0.58 = 62,911 um2. With a core margin
+of 1.08 um on each side, snapped to the placement grid, the die is
+206.55 x 309.96 um. The outline is fixed at RTL freeze from the synthesized area
+of that time.
 
 Rows and columns
 ~~~~~~~~~~~~~~~~
 
 ::
 
-    north: res_ registers, each selector's pins above its column
-    +------+-----+----+----+-----+----+----+-----+----+----+-----+------+
-    |      | ch0 | T0 | T1 | ch1 | T2 | T3 | ch2 | T4 | T5 | ch3 |      |
-    |      |     | R0 | R1 |     | R2 | R3 |     | R4 | R5 |     |      |
-    | west +-----+----+----+-----+----+----+-----+----+----+-----+ east |
-    | band |  mid channel: arbiters, crossbar, return path,      | band |
-    |      |  fill unit, committed boundaries                    |      |
-    |      +-----+----+----+-----+----+----+-----+----+----+-----+      |
-    |      | ch0 | R6 | R7 | ch1 | R8 | R9 | ch2 | R10| R11| ch3 |      |
-    |      |     | T6 | T7 |     | T8 | T9 |     | T10| T11|     |      |
-    +------+-----+----+----+-----+----+----+-----+----+----+-----+------+
+    north: res_ pins above each selector's column
+    +------+-----+----+----+-----+----+----+-----+----+----+------------+
+    |      | ch0 | T0 | T1 | ch1 | T4 | T5 | ch2 | T8 | T9 | ch3        |
+    |      |     | R0 | R1 |     | R4 | R5 |     | R8 | R9 |            |
+    | west +-----+----+----+-----+----+----+-----+----+----+ preq_ and  |
+    | band |  mid channel: arbiters, crossbar, return path,  | pres_      |
+    |      |  fill unit, committed boundaries                | registers  |
+    |      +-----+----+----+-----+----+----+-----+----+----+            |
+    |      | ch0 | R2 | R3 | ch1 | R6 | R7 | ch2 | R10| R11|            |
+    |      |     | T2 | T3 |     | T6 | T7 |     | T10| T11|            |
+    +------+-----+----+----+-----+----+----+-----+----+----+------------+
     south: AHB slave and counters, clock and reset entry, scan ports
 
-- Six macro columns in three back-to-back pairs. In the north row the left
-  column of a pair is placed N and the right FN, and in the south row FS and S.
-  All pins then face outward into the channels ch0 to ch3.
-- Selector s sits in column s mod 6, in the north row for s < 6 and the south
-  row otherwise. Each column holds one selector's tag RAM (T) and result RAM
-  (R) in each half, with the result RAMs toward the middle.
-- Each selector's lookup and request logic sits in the channel at its RAM pins,
-  with its head request register at the end nearest the mid channel. ch0 and
-  ch3 serve one column each, ch1 and ch2 two.
+- Six macro columns in three back-to-back pairs. The left column of a pair has
+  its pins on its west edge and the right column on its east edge, so all pins
+  face outward into the channels ch0 to ch3.
+- Selector s = 4k + 2h + j sits in column pair k, in the north half for h = 0
+  and the south half for h = 1, in the west column of the pair for j = 0. The
+  fill unit's staging bank k then serves selectors 4k to 4k + 3, the four
+  selectors of pair k.
+- Each column holds one selector's tag RAM (T) and result RAM (R) in each half,
+  with the result RAMs toward the middle.
+- Each selector's lookup and request logic sits in the channel at its RAM pins.
+  ch0 serves one column and ch1 and ch2 two each. ch3 serves one column and
+  also holds the partition request and result registers of the east edge.
 - The arbiters sit at the centre of the mid channel, the crossbar and the
-  return path toward the east, and the fill unit at the centre with one staging
-  register bank per column pair.
+  return path toward the east, and the fill unit at the centre.
 
-We size the bands and channels from the estimated cell area of the units they
-hold (0.18 um2 per cell on average), aiming at 30 to 55% local density so that
-the grant loop and the fill row have room for buffers.
+The west band and the mid channel are set by hand, and the channels share the
+rest of the width by the number of selector columns each one serves (ch3
+counts as two for the east-edge registers). The built widths:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 16 20 36
+   :widths: 40 30 30
 
    * - region
+     - x or y range (um)
      - size (um)
-     - cells (estimate)
-     - density
    * - west band
-     - 30 x 320
-     - 3,600 um2
-     - 38%
-   * - channels ch0 to ch3
-     - 14, 21, 21, 14 wide, 252 high in all
-     - 5,400 um2
-     - 31%
+     - x 1.08 to 31.08
+     - 30.0
+   * - ch0
+     - x 31.08 to 41.66
+     - 10.6
+   * - ch1
+     - x 74.93 to 96.09
+     - 21.2
+   * - ch2
+     - x 129.36 to 150.53
+     - 21.2
+   * - ch3 with the east-edge registers
+     - x 183.80 to 205.47
+     - 21.7
    * - mid channel
-     - 183 x 40
-     - 4,000 um2
-     - 54%
-   * - east band (may be one region with ch3)
-     - 13 x 320
-     - ``preq_`` and ``pres_`` registers
-     - low
-   * - north band
-     - 213 x 10
-     - ``res_`` registers
-     - low
-   * - south band
-     - 213 x 18
-     - 1,100 um2
-     - 28%
+     - y 140.28 to 170.64
+     - 30.4
+   * - north band (above the macros)
+     - y 297.8 to 308.9
+     - 11.0
+   * - south band (below the macros)
+     - y 1.08 to 14.0
+     - 13.0
 
-Across the die from west to east this gives 30 (west band) + 14 (ch0) + 2 x
-16.72 + 21 (ch1) + 2 x 16.72 + 21 (ch2) + 2 x 16.72 + 14 (ch3) + 13 (east
-band), about 213 um. From south to north it gives 18 + 126 (T and R) + 40 (mid)
-+ 126 + 10 = 320 um. A mid channel of 28 um would hold the centre logic at
-about 77% density, so we give it 40 um. The farthest head request register then
-sits about 105 um from the arbiters, within the grant loop's reach.
+From south to north this gives 13.0 + 126 (R and T) + 30.4 + 126 + 11.0, plus
+halos and margins, for 309.96 um. The farthest head request register sits about
+110 um from the arbiters. The first placement (run record r02) reached 63%
+utilization with positive slack, so the mid channel stays at 30.4 um.
 
 Pins
 ~~~~
@@ -633,24 +633,23 @@ Pins
    * - west
      - ``ing_`` (12 selectors x 74)
      - 888
-     - over the whole edge, selectors 0 to 5 in the north half and 6 to 11 in
-       the south half, in order from the top. About 0.34 um per pin on M4 and
-       M6.
+     - over the whole edge. North-half selectors take the upper half of the
+       edge and south-half selectors the lower half, with column 0 outermost.
    * - east
      - ``preq_`` and ``pres_`` (8 partitions x 98)
      - 784
-     - in the middle 150 um, grouped by partition with 0 at the top. About
-       0.19 um per pin, alternating M4 and M6.
+     - in the middle 150 um, grouped by partition.
    * - north
      - ``res_`` (12 selectors x 33)
      - 396
-     - above each selector's column, selectors s and s + 6 together. About
-       0.25 um per pin on M5 and M7.
+     - above each selector's column pair.
    * - south
      - ``ahb_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 132
      - AHB in the middle, clocks near the centre of the edge
+
+Horizontal pins use M4 and M6, vertical pins M5 and M7.
 
 Size
 ----

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner with 5% OCV
+and the uncertainties of the specification; hold is at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 3e8ff31
+     - synthesis
+     - -106 (ideal, before repair)
+     - -19,892 (ideal, before repair)
+     - not run
+     - not run
+     - not run
+     - 35,956
+     - r01-first-synthesis.rst
+   * - r02a
+     - 3e8ff31
+     - placement, synthesis at default effort
+     - -145
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - r02-first-placement.rst
+   * - r02
+     - 3e8ff31
+     - placement
+     - +17.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,712
+     - r02-first-placement.rst

@@ -91,7 +91,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     error "stitch: chain $chain has no flops"
   }
   if {[string match $first_stage [[lindex $flops end] getName]]} {
-    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+    set last [expr {[llength $flops] - 2}]
+    while {$last >= 0 && [string match $first_stage [[lindex $flops $last] getName]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      error "stitch: chain $chain holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   }
   set previous [port_net $block "scan_in\[$chain\]"]
   foreach flop $flops {

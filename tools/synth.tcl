@@ -24,8 +24,10 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
 # Thin cells crowd the pins, and DFFHQx4 has no scan twin. The layout swaps the
-# remaining flops for their SDFH equivalents, so scan flops stay out here.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+# remaining flops for their SDFH equivalents, so scan flops stay out here. FAx1 is
+# barred because its inverted outputs drive weakly: one placed as a counter's event
+# adder took 470 ps into a long wire that repair left alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* FAx1_*}
 
 # REGISTERS
 # Registers stay one to one with the RTL, so that the RTL checks pair them by name.

@@ -3,7 +3,8 @@ Daisy-LFE design review
 
 The plan was reviewed twice before design work, each time against the
 requirements alone, by working concrete cases through it. The first review gave
-DR1 to DR8, the second R2-1 to R2-4. Each row below has its failing case, the
+DR1 to DR8, the second R2-1 to R2-4. The model checks and the testbench added
+MC1 to MC5 and TB1 and TB2. Each row below has its failing case, the
 fix now in the specification, and the testbench run (a ``+test=`` plusarg of
 the top-level testbench), assertion, model check (``make model``) or run record
 that covers it.
@@ -144,6 +145,60 @@ that covers it.
        loaded the boundaries (TABLE_READY), at power-up too.
      - ``+test=resets``: no key taken after ``rst_n`` or at power-up before a
        commit, and the pipeline model
+   * - MC1
+     - Found by the message model with LINK_READY left out: a COMMIT written
+       in the first hclk cycles after ``hresetn`` is swallowed while the clk
+       side still follows, or takes an acknowledge meant for an earlier
+       commit.
+     - high
+     - The R2-1 fix (accesses that need the clk side wait for LINK_READY).
+     - ``+test=resets`` (COMMIT and a counter read at once after
+       ``hresetn``), message model
+   * - MC2
+     - Message model: the clk acknowledge toggles cleared in the first or
+       second cycle of ``rst_n`` reach hclk before CLK_IN_RESET, and a read
+       waiting there completes with data never captured for it.
+     - high
+     - The toggles are cleared on the fourth clk edge after reset, while the
+       hclk side already follows.
+     - ``+test=resets`` (a read in flight across ``rst_n`` at several
+       phases), message model
+   * - MC3
+     - Message model: with CLK_IN_RESET stretched 10 cycles, a read toggled
+       just before the flag is seen is captured after the stretch and
+       acknowledged after the hclk side ended it with ERROR.
+     - medium
+     - CLK_IN_RESET is held 12 clk cycles after reset.
+     - ``+test=resets`` (reads 0 to 4 hclk cycles after ``rst_n``), message
+       model
+   * - MC4
+     - Message model: a clk-side view of ``hresetn`` stretched only 4
+       cycles can be missed by a late-resolving hclk synchronizer, and
+       LINK_READY never rises.
+     - high
+     - The view is stretched 8 cycles.
+     - message model only (the simulator has no metastability), and
+       ``+test=resets`` for the pulse itself
+   * - MC5
+     - Message model: two ``hresetn`` pulses about four hclk cycles apart.
+       The stale view of the first sets LINK_READY while the clk side
+       follows again, and the next COMMIT is swallowed.
+     - medium
+     - LINK_READY waits two settle cycles before it looks for the view.
+     - ``+test=resets`` (two pulses 3, 4 and 5 cycles apart), message model
+   * - TB1
+     - Found by the testbench: a read right behind a write to the same
+       boundary word returned the old value.
+     - medium
+     - The read data takes the write data of the cycle.
+     - ``+test=registers``
+   * - TB2
+     - Found by the testbench: a counter read acknowledged just before
+       ``rst_n`` returned 0, since the held read word was cleared by the
+       reset while its acknowledge was crossing.
+     - medium
+     - The held read word has no reset.
+     - ``+test=resets``
 
 The first review also noted, without a failing case, that the grant loop closes
 with little margin at the ECO clock. Only the head request stays on the loop,

@@ -47,3 +47,23 @@ and the uncertainties of the specification; hold is at the fast corner.
      - not run
      - 39,712
      - r02-first-placement.rst
+   * - r03a
+     - cc6a026
+     - placement (CI from a clean clone)
+     - -336.8
+     - -336.8
+     - not run
+     - not run
+     - not run
+     - not kept
+     - r03-weak-adder.rst
+   * - r03
+     - 8f6d160
+     - placement
+     - +16.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - not kept
+     - r03-weak-adder.rst

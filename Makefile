@@ -37,10 +37,59 @@ SCAN_CHAINS := 16
 
 # PLACEMENT
 export PLACE_DENSITY := 0.65
+# Width of the fences that hold each selector's ingress registers at the west edge.
+export INGRESS_FENCE_WIDTH := 10
 export MIN_ROUTING_LAYER := M2
 export MIN_CLK_ROUTING_LAYER := M4
 export MAX_ROUTING_LAYER := M7
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# CLOCK TREE
+# From the tree on, hold is timed at the fast corner beside the slow one.
+export CORNERS := slow fast
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE := 32
+export CTS_MAX_SKEW := 15
+# Sign-off allows 60 ps of clock slew at registers at the typical corner, which is
+# about 70 ps at the slow one where the tree is built.
+export CTS_MAX_SLEW := 70
+# The tree builds its leads at the slow corner. A first tree assumes this ratio of slow
+# to fast insertion delay, and a second one corrects it when the RAM lead at the fast
+# corner is further than the tolerance from its aim.
+export CTS_SLOW_OVER_FAST := 1.6
+export CTS_LEAD_TOLERANCE := 5
+export RAM_CLOCK_PIN := clk
+export RAM_HOLD_COVER := 0.99
+export RAM_SETUP_KEEP := 20
+export INPUT_REGISTER_LEAD := 20
+# Timing under the sign-off aim already counts what switching neighbours take from hold,
+# so no further margin is kept.
+export HOLD_MARGIN := 0
+
+# ROUTING
+# Share of each layer's tracks that global routing leaves to the detailed router. M2 and
+# M3 keep more for pin access. At the platform's flat quarter, the mid channel's
+# horizontal traffic overfilled 4,600 gcell edges and clock nets there ran three times
+# their length; with these, 210 edges.
+export ROUTING_ADJUSTMENT := M2-M3 0.3 M4-M7 0.1
+
+# Rows are filled after routing, decaps first, each with cells of its own threshold.
+export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# The detailed route starts only when the global route passes the slack check, or its
+# misses stand in the pending list.
+PENDING := signoff/pending
+
+# GDS
+# The RAMs come with no layout and stay black boxes.
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # NETLISTS
 # Taps, fill and decaps have no function and stay out of each stage's netlist.
@@ -49,7 +98,7 @@ export PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 # PICTURE
 IMAGE_RESOLUTION := 0.25
 
-.PHONY: all synth units floorplan pdn scan place image check-floorplan check-slack equiv early clean FORCE
+.PHONY: all synth units floorplan pdn scan place cts groute route image check-floorplan check-slack equiv early clean FORCE
 all: place image check-floorplan
 
 # INPUT SUMS
@@ -79,8 +128,29 @@ $(SUMS)/scan.sum: FORCE | $(RESULTS_DIR)/pdn.odb
 
 $(SUMS)/place.sum: FORCE | $(RESULTS_DIR)/scan.odb
 	$(call input_sum,$(RESULTS_DIR)/scan.def $(FUNC_SDC) flow/common.tcl flow/place.tcl flow/stitch.tcl \
-	  $(POST_READ_TCL) $(POST_PLACE_TCL),$(STAGE_SETTINGS) $(PLACE_DENSITY) $(SYNC_FIRST_STAGE) \
+	  $(POST_READ_TCL) $(POST_PLACE_TCL),$(STAGE_SETTINGS) $(PLACE_DENSITY) $(INGRESS_FENCE_WIDTH) $(SYNC_FIRST_STAGE) \
 	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(SUMS)/cts.sum: FORCE | $(RESULTS_DIR)/placed.odb
+	$(call input_sum,$(RESULTS_DIR)/placed.def $(FUNC_SDC) flow/common.tcl flow/cts.tcl flow/clock_report.tcl \
+	  flow/restitch.tcl $(RESULTS_DIR)/floorplan_plan.json $(POST_READ_TCL) $(POST_CTS_TCL),$(STAGE_SETTINGS) \
+	  $(CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
+	  $(CTS_MAX_SLEW) $(CTS_SLOW_OVER_FAST) $(CTS_LEAD_TOLERANCE) $(RAM_CLOCK_PIN) $(RAM_HOLD_COVER) \
+	  $(RAM_SETUP_KEEP) $(INPUT_REGISTER_LEAD) $(HOLD_MARGIN) $(SYNC_FIRST_STAGE))
+
+$(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
+	$(call input_sum,$(RESULTS_DIR)/cts.def $(FUNC_SDC) flow/common.tcl flow/groute.tcl flow/clock_report.tcl \
+	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) \
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
+	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \
+	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
+	  $(MAX_ROUTING_LAYER))
+
+$(SUMS)/final.sum: FORCE | $(RESULTS_DIR)/routed.odb
+	$(call input_sum,$(RESULTS_DIR)/routed.def $(FUNC_SDC) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
+	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(FILL_CELLS))
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -132,6 +202,36 @@ $(RESULTS_DIR)/placed.odb: $(SUMS)/place.sum
 	@grep -h "^stitch:" $(BUILD)/logs/place.log
 	@cat $(REPORTS_DIR)/placed.slack.txt $(REPORTS_DIR)/placed.vt.txt
 
+cts: $(RESULTS_DIR)/cts.odb
+$(RESULTS_DIR)/cts.odb: $(SUMS)/cts.sum
+	$(PNR) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@grep -h "^cts:\|^restitch:" $(BUILD)/logs/cts.log
+	@cat $(REPORTS_DIR)/cts.figures.txt $(REPORTS_DIR)/cts.clock.txt
+
+groute: $(RESULTS_DIR)/grouted.odb
+$(RESULTS_DIR)/grouted.odb: $(SUMS)/groute.sum
+	$(PNR) flow/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }
+	@cat $(REPORTS_DIR)/grouted.figures.txt
+
+route: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png
+$(RESULTS_DIR)/routed.odb: $(SUMS)/route.sum
+	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage grouted --pending $(PENDING)
+	$(PNR) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	@cat $(REPORTS_DIR)/routed.figures.txt
+
+$(RESULTS_DIR)/final.odb: $(SUMS)/final.sum
+	$(PNR) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	@cat $(REPORTS_DIR)/final.figures.txt $(REPORTS_DIR)/final.clock.txt
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/gds.py
+	$(PIN) python3 flow/gds.py --def $(RESULTS_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --blackbox $(MACROS) --out $@
+
+$(REPORTS_DIR)/final.png: $(RESULTS_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ \
+	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/final_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/final_image.log; exit 1; }
+
 # PICTURE
 image: $(REPORTS_DIR)/placed.png
 $(REPORTS_DIR)/placed.png: $(RESULTS_DIR)/placed.odb flow/image.tcl
@@ -153,7 +253,7 @@ LAST_STAGE = $(shell last=placed; for stage in $(wordlist 2,9,$(LAYOUT_STAGES));
   [ $(RESULTS_DIR)/$$stage.odb -nt $(RESULTS_DIR)/$$last.odb ] || break; last=$$stage; done; echo $$last)
 
 check-slack: $(RESULTS_DIR)/placed.odb
-	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage $(LAST_STAGE) --pending signoff/pending
+	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage $(LAST_STAGE) --pending $(PENDING)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. The RAMs are compared at their pins,
@@ -174,3 +274,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include scripts/scan.mk
+include formal/model.mk

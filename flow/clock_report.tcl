@@ -73,9 +73,17 @@ proc report_clocks {name} {
       dict set ram_drivers [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
+  # Scan ports reach every register and are left out.
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[string match {scan_*} [get_full_name $port]] || [get_full_name $port] eq "test_mode"} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] {
+    if {[string match {scan_*} [get_full_name $port]]} continue
+    set port
+  }]
   set port_registers {}
-  foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
-      [get_fanin -to [all_outputs] -startpoints_only]] {
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only] [get_fanin -to $outputs -startpoints_only]] {
     if {[register_pin $pin]} {
       dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }

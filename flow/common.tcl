@@ -51,6 +51,21 @@ proc read_timing_setup {} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# After the tree, port delays count from the register nearest the mean arrival of its
+# clock, which the constraints find on the propagated tree. They are read again once the
+# wires are estimated or extracted, by the command given.
+proc read_timing_propagated {parasitics} {
+  set ::clock_tree_built 1
+  read_timing_setup
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  eval $parasitics
+  read_timing_setup
+  run_hook POST_READ_TCL
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  eval $parasitics
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
@@ -114,6 +129,15 @@ proc report_stage {name {figures {}}} {
     puts $out "$figure $value"
   }
   close $out
+}
+
+# Markers in a report of the router's checker.
+proc count_violations {path} {
+  if {![file exists $path]} { return 0 }
+  set report [open $path]
+  set count [regexp -all -line {^violation type} [read $report]]
+  close $report
+  return $count
 }
 
 # LAYOUT CHECKS

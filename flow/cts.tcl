@@ -20,18 +20,21 @@ estimate_parasitics -placement
 # by the hold that nearly all RAM inputs miss at the fast corner under ideal clocks, as
 # far as the setup slack at those inputs allows, so that few of them need hold buffers.
 set block [ord::get_db_block]
-set rams {}
+set ram_clocks {}
+set ram_inputs {}
 set hold_slacks {}
 set setup_slacks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  lappend rams $inst
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getMTerm] getName] eq $::env(RAM_CLOCK_PIN)} continue
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    lappend hold_slacks [get_property $pin slack_min]
-    lappend setup_slacks [get_property $pin slack_max]
+    if {[[$iterm getMTerm] getName] eq $::env(RAM_CLOCK_PIN)} {
+      lappend ram_clocks $pin
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend ram_inputs $pin
+      lappend hold_slacks [get_property $pin slack_min]
+      lappend setup_slacks [get_property $pin slack_max]
+    }
   }
 }
 set hold_slacks [lsort -real $hold_slacks]
@@ -41,16 +44,36 @@ set ram_offset [expr {max(0.0, min(ceil(-$covered), floor($setup_room)))}]
 puts [format "cts: RAM clocks to lead by %.0f ps, for the hold that %.1f%% of %d RAM inputs miss by up to %.1f ps at the fast corner, within %.1f ps of setup room" \
   $ram_offset [expr {100.0 * $::env(RAM_HOLD_COVER)}] [llength $hold_slacks] [expr {-$covered}] $setup_room]
 
-# The RAMs leave the clock net while the tree is built, since the tree builder would
-# balance them with the registers, and join it afterwards at the offset.
-set clock_net [[$block findBTerm clk] getNet]
-foreach ram $rams {
-  [$ram findITerm $::env(RAM_CLOCK_PIN)] disconnect
+set ram_drivers {}
+foreach pin [get_fanin -to $ram_inputs -startpoints_only] {
+  if {[register_pin $pin]} { lappend ram_drivers $pin }
 }
+
+# INPUT PORT REGISTERS
+# Input ports are timed from the register nearest the mean arrival, with no common clock
+# path, so their hold pays the early and late derates on the whole insertion delay. The
+# registers that take clk inputs are built a little early to pay part of it, well within
+# the window that sign-off allows port registers about the mean.
+set data_inputs [lmap port [all_inputs -no_clocks] {
+  if {[string match {scan_*} [get_full_name $port]] || [get_full_name $port] in {test_mode rst_n hresetn}} continue
+  set port
+}]
+set input_registers {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  if {![register_pin $pin]} continue
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"]
+  if {"clk" in [lmap clock [get_property $clock_pin clocks] { get_name $clock }]} {
+    dict set input_registers [get_full_name $clock_pin] $clock_pin
+  }
+}
+set input_registers [dict values $input_registers]
+puts "cts: [llength $input_registers] registers take clk inputs and lead by $::env(INPUT_REGISTER_LEAD) ps"
 
 # TREES
 # Leaf clusters span the mid channel's height, the widest band of logic, and a trunk
-# buffer reaches from the south edge to the mid channel.
+# buffer reaches from the south edge to the mid channel. The RAM and input register
+# leads are built into the tree at the slow corner, so the RAM request is scaled by the
+# tree's own ratio of slow to fast insertion delay and the tree is built a second time.
 set plan [exec python3 -c {
 import json, sys
 plan = json.load(open(sys.argv[1]))
@@ -60,110 +83,37 @@ print(round(high - low), round(plan["die"][3] / 2))
 lassign $plan cluster_span buffer_distance
 puts "cts: leaf clusters up to $cluster_span um across, trunk buffers up to $buffer_distance um apart"
 
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $cluster_span \
-  -distance_between_buffers $buffer_distance -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+proc mean_arrival {pins corner} {
+  set times [lmap pin $pins { clock_arrival $pin $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set ram_request [expr {$ram_offset * $::env(CTS_SLOW_OVER_FAST)}]
+foreach build {first second} {
+  set_clock_latency -$::env(INPUT_REGISTER_LEAD) $input_registers
+  set_clock_latency -[format %.1f $ram_request] $ram_clocks
+  clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $cluster_span \
+    -distance_between_buffers $buffer_distance -max_skew $::env(CTS_MAX_SKEW) \
+    -max_slew $::env(CTS_MAX_SLEW) -latency_as_skew
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival $ram_drivers fast] - [mean_arrival $ram_clocks fast]}]
+  puts [format "cts: %s tree, RAM clocks asked %.1f ps early at the slow corner lead by %.1f ps at the fast corner" \
+    $build $ram_request $lead]
+  if {$build eq "second" || abs($lead - $ram_offset) <= $::env(CTS_LEAD_TOLERANCE)} break
+  set ram_request [expr {$ram_request * $ram_offset / max($lead, 1.0)}]
+}
 
 # PORT BUDGETS
-# Port delays now count from the mean arrival of each clock's registers.
+# Port delays now count from the register nearest the mean arrival of its clock, which
+# the constraints find on the propagated tree, so its wires are estimated first.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_timing_setup
 run_hook POST_READ_TCL
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
-
-# RAM CLOCK TAPS
-# Each RAM hangs, through a buffer at its clock pin, on the tree net within reach whose
-# arrival at the fast corner, with that buffer's branch, comes closest to the mean
-# arrival of the registers that drive the RAM, less the offset. The branch is first
-# guessed, then measured, and the taps are chosen again with the measured branches.
-set taps {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    set source [get_ports clk]
-  } else {
-    set source [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  }
-  lappend taps [list $net [clock_arrival $source fast]]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-
-set targets {}
-set branches {}
-foreach ram $rams {
-  set clock_pin [$ram findITerm $::env(RAM_CLOCK_PIN)]
-  set inputs [lmap iterm [$ram getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $iterm eq $clock_pin} continue
-    get_pins "[$ram getName]/[[$iterm getMTerm] getName]"
-  }]
-  set times {}
-  foreach pin [get_fanin -to $inputs -startpoints_only] {
-    if {[register_pin $pin]} { lappend times [clock_arrival $pin fast] }
-  }
-  dict set targets $ram [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $ram_offset}]
-  dict set branches $ram $::env(RAM_TAP_DELAY)
-}
-
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {$::env(RAM_TAP_REACH) * $dbu}]
-foreach round {guessed measured} {
-  foreach ram $rams {
-    set clock_pin [$ram findITerm $::env(RAM_CLOCK_PIN)]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set target [expr {[dict get $targets $ram] - [dict get $branches $ram]}]
-    set best ""
-    foreach tap $taps {
-      lassign $tap net time
-      set distance Inf
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        set distance [expr {min($distance, abs($x - $pin_x) + abs($y - $pin_y))}]
-      }
-      if {$distance > $reach} continue
-      set miss [expr {abs($time - $target)}]
-      if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $time $distance] }
-    }
-    if {$best eq ""} {
-      error "cts: no clock net within $::env(RAM_TAP_REACH) um of [$ram getName]"
-    }
-    lassign $best tap_net miss tap_time distance
-    dict set tap_times $ram $tap_time
-
-    set name "[$ram getName].clock_tap"
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} {
-      set buffer [odb::dbInst_create $block [$db findMaster $::env(RAM_CLOCK_BUFFER)] $name]
-      $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-      $buffer setPlacementStatus PLACED
-      set branch_net [odb::dbNet_create $block $name]
-      $branch_net setSigType CLOCK
-      [$buffer findITerm Y] connect $branch_net
-      $clock_pin connect $branch_net
-    } else {
-      [$buffer findITerm A] disconnect
-    }
-    [$buffer findITerm A] connect $tap_net
-    puts [format "cts: %s %s on %s, %.1f ps at the fast corner for %.1f, %.1f um away" $round \
-      [$ram getName] [$tap_net getName] $tap_time $target [expr {$distance / $dbu}]]
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  foreach ram $rams {
-    set arrival [clock_arrival [get_pins "[$ram getName]/$::env(RAM_CLOCK_PIN)"] fast]
-    dict set branches $ram [expr {$arrival - [dict get $tap_times $ram]}]
-  }
-}
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/restitch.tcl

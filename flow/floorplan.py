@@ -78,8 +78,9 @@ def main():
         sys.exit("floorplan: the outline leaves no room for the channels")
     channels = [free * w / sum(weights) for w in weights]
 
-    # The east column of a pair starts on the first site past its partner.
-    east_offset = snap_up(column_width, site["width"])
+    # The east column of a pair starts on the first site past its partner and the gap
+    # that the macros keep between them.
+    east_offset = snap_up(column_width + settings["macros"]["pair_gap"], site["width"])
     x = core[0] + bands["west"]
     channel_spans = []
     pair_x = []

@@ -242,7 +242,8 @@ def main():
             facing = obox[2] if side == "west" else obox[0]
             if abs(facing - edge) < 2 * settings["macros"]["halo"]:
                 blocked.append(f"{unescape(name)} pins against {unescape(other)}")
-        partner = [o for o, ob in boxes.items() if o != name and abs((ob[0] if side == "west" else ob[2]) - back) < 0.054
+        reach = settings["macros"]["pair_gap"] + 0.054
+        partner = [o for o, ob in boxes.items() if o != name and abs((ob[0] if side == "west" else ob[2]) - back) < reach
                    and ob[1] < box[3] and box[1] < ob[3]]
         if not partner:
             blocked.append(f"{unescape(name)} has no partner back to back")

@@ -4,18 +4,19 @@ import argparse
 import sys
 from pathlib import Path
 
-# Item, figure, and the stages from which the figure must be there. An item fails when
-# its figure is missing or out of bounds.
+# Item, figure, and the first and last stage at which the figure must be there. An item
+# fails when its figure is missing or out of bounds. Overflow belongs to global routing
+# alone; after detailed routing the router's own violations take its place.
 ITEMS = [
-    ("setup", "setup_wns_ps", "placed"),
-    ("hold", "hold_wns_ps", "cts"),
-    ("unconstrained", "unconstrained_endpoints", "placed"),
-    ("placement", "placement_errors", "placed"),
-    ("macros", "illegal_macros", "placed"),
-    ("supply", "unconnected_supplies", "placed"),
-    ("overflow", "overflow_gcells", "grouted"),
-    ("antennas", "antenna_violations", "grouted"),
-    ("drc", "router_violations", "routed"),
+    ("setup", "setup_wns_ps", "placed", "final"),
+    ("hold", "hold_wns_ps", "cts", "final"),
+    ("unconstrained", "unconstrained_endpoints", "placed", "final"),
+    ("placement", "placement_errors", "placed", "final"),
+    ("macros", "illegal_macros", "placed", "final"),
+    ("supply", "unconnected_supplies", "placed", "final"),
+    ("overflow", "overflow_edges", "grouted", "grouted"),
+    ("antennas", "antenna_violations", "grouted", "final"),
+    ("drc", "router_violations", "routed", "final"),
 ]
 STAGES = ["placed", "cts", "grouted", "routed", "final"]
 
@@ -56,8 +57,10 @@ def main():
     reached = STAGES.index(args.stage)
 
     passed = failed = listed = 0
-    for item, figure, first in ITEMS:
+    for item, figure, first, last in ITEMS:
         if STAGES.index(first) > reached and figure not in figures:
+            continue
+        if STAGES.index(last) < reached:
             continue
         key = f"flow_{args.stage}_{item}"
         if figure not in figures:

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+
+read_views $::env(CORNERS)
+read_db $results/grouted.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/routed.drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations [count_violations $reports/routed.drc.rpt]
+set antennas [check_antennas -report_file $reports/routed.antenna.txt]
+
+# The database is written before extraction, which drops the router's patches.
+save_stage routed
+
+# TIMING
+set_extraction_rules_file $platform/rcx_patterns.rules
+read_timing_propagated {extract_parasitics -for_timing}
+report_stage routed [dict create router_violations $violations antenna_violations $antennas]
+report_clocks routed

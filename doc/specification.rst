@@ -904,3 +904,21 @@ stated here. It checks data (no hit returns a next hop other than the partition
 table's for the current epoch), order (each accepted key gets exactly one
 result), the retry bound and deadlock, and covers the second review's cases 2
 and 4.
+
+To stay small it scales the design down: one cache write per two decision
+cycles instead of four, a partition latency of 1, an output queue of 2, a
+commit sweep of two write slots and a reset sweep of two cycles, two commits and
+one ``rst_n`` pulse per trace, two keys offered per selector. It leaves out the
+counters, the AHB side (the message model has it) and the key and next-hop
+widths. With the fixes of this specification it passes: 7,725,063 states in
+120 s on four threads (``make model``). With the request epoch taken at the tag
+compare instead of with the boundaries, it finds the second review's case 2 at
+once: a key routed by the old boundaries is cached under the new epoch.
+
+The fill unit's RTL was written from the plan's fill rules and the message
+model's findings while this model was still being built, and the model then
+confirmed those rules. One difference stands. A staged commit is applied by the
+RTL once the last sweep row has been accepted, which is up to L + 4 cycles
+before that row is written. The model, whose 2-bit epoch comes round after two
+commits, waits for the write. With the 7-bit epoch an early apply cannot bring a
+stale entry back, so the RTL keeps it.

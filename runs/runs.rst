@@ -67,3 +67,43 @@ and the uncertainties of the specification; hold is at the fast corner.
      - not run
      - not kept
      - r03-weak-adder.rst
+   * - r04
+     - 8f6d160
+     - placement with ingress fences
+     - -122.7
+     - -748
+     - not timed
+     - not run
+     - not run
+     - 39,954
+     - r04-first-route.rst
+   * - r04
+     - 8f6d160
+     - clock tree
+     - -64.4
+     - -7,692
+     - -8.4
+     - not run
+     - not run
+     - not kept
+     - r04-first-route.rst
+   * - r04
+     - 8f6d160
+     - global route
+     - -69.4
+     - -21,204
+     - -0.7
+     - 0 edges
+     - not run
+     - not kept
+     - r04-first-route.rst
+   * - r04
+     - 8f6d160
+     - detailed route, fill, GDS
+     - -102.2
+     - -3,912
+     - -11.4
+     - 0 edges
+     - 0
+     - 42,452
+     - r04-first-route.rst

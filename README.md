@@ -10,18 +10,21 @@ block programs the boundaries, commits table epochs and reads the counters. The 
 flat in ASAP7, at 1.08 GHz for the base revision and 1.12 GHz for the second stepping by
 timing ECO on the routed base.
 
-<img src="runs/images/placed.png" width="240" alt="placed daisy_lfe">
+<img src="runs/images/final.png" width="240" alt="routed daisy_lfe">
 
-The picture is the placed design of run r02 (three back-to-back macro column pairs, the
-mid channel with the arbiters, crossbar, return path and fill unit, the west ingress
-band).
+The picture is the routed design of run r04: three back-to-back macro column pairs with
+their pins facing the channels, the mid channel with the arbiters, crossbar, return path
+and fill unit, the west ingress band, and the partition ports in the middle of the east
+edge.
 
 ## Status
 
-The design is **not signed off**. The full-size RTL passes its testbench and is placed on
-the designed floorplan at 925.9 ps with positive slack at the slow corner (ideal clocks).
-The clock tree, routing, GDS and the full sign-off run are the next steps. Figures below
-come from commit 3e8ff31 of the RTL and the runs named in the last column.
+The design is **not signed off**, and the sign-off command has not yet been run on the
+layout. The full-size RTL passes its testbench (ten runs), its mutants and coverage. It
+places, routes with no router violation and streams to GDS at 925.9 ps, but setup
+misses by 102 ps at the slow corner and hold by 11 ps at the fast corner after detailed
+routing. The RTL is not frozen. The figures come from commit 8f6d160 of the RTL and
+synthesis, and from the runs named in the last column (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -29,19 +32,24 @@ come from commit 3e8ff31 of the RTL and the runs named in the last column.
 | key to partition request, no contention | at most 6 cycles | 5 | bench `+test=latency`, RTL |
 | partition result to fill in every cache | at most 5 cycles | 4 | bench `+test=latency`, RTL |
 | retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | bench `+test=one_partition` |
-| core clock, base | 925.9 ps, SS, 5% OCV | placed WNS +17.8 ps, TNS 0 (ideal clocks) | r02 |
+| core clock, base, placed | 925.9 ps | WNS +16.6 ps (ideal clocks); -122.7 ps with the ingress fences of r04 | r03, r04 |
+| core clock, base, routed | 925.9 ps, SS, 5% OCV | WNS -102.2 ps, TNS -3,912 ps (flow's timer, not sign-off) | r04 |
+| hold at FF | no violation | WNS -11.4 ps, TNS -4,069 ps | r04 |
 | core clock, ECO | 892.9 ps | not run | |
-| hold at FF | no violation | not run | |
-| instances | about 82,000 (estimate) | 96,597 placed, 9,254 of them taps; 68,219 synthesized | r01, r02 |
-| SRAM macros | 24 | 24 | r02 |
-| SLVT share | at most 35% | 12.9% placed | r02 |
-| outline | rectangle, height 1.5 x width, 58% start | 206.55 x 309.96 um, 58.0% | r02 |
-| signal layers | M1 to M7, power on M8 and M9 | set in the flow, not routed yet | |
+| instances | about 82,000 (estimate) | 115,869 routed (no taps or fill); 68,219 synthesized | r01, r04 |
+| SRAM macros | 24 | 24 | r04 |
+| SLVT share | at most 35% | 15.1% routed | r04 |
+| outline | rectangle, height 1.5 x width, 58% start | 207.14 x 310.77 um, 58.0% (follows synthesis until freeze) | r03 |
+| signal layers | M1 to M7, power on M8 and M9 | routed on M2 to M7, supply pins on M9, no router violation | r04 |
 | static IR drop | 3% per rail | not run | |
-| port budgets | limits file | in the constraints; early sign-off PARTIAL | `make early` |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, control bar met | signoff mutants |
+| port budgets | limits file | in the constraints; early sign-off passes (PARTIAL by design) | `make early` |
+| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r04 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | signoff coverage |
 
-What is open stands in [signoff/pending](signoff/pending) with its figure.
+What is open stands in [signoff/pending](signoff/pending) with its figure. The
+equivalence of the routed netlist to the RTL is one of those items; CI proves the placed
+netlist.
 
 ## Layout of the repository
 
@@ -68,6 +76,11 @@ make synth units      # synthesis, and the cells of each unit
 make place image      # floorplan, power grid, scan, placement and the picture
 make check-floorplan  # the placed design against the floorplan and scan targets
 make early            # early sign-off on the placed design
+make route            # clock tree, global and detailed routing, fill, GDS
+make check-slack      # the flow's figures of the last stage against signoff/pending
+make scan-shift       # a pattern shifted through every scan chain in simulation
+make equiv            # the last netlist of the flow against the RTL
+make xprop            # four-state reset check of the control outputs
 make model            # the Murphi models (outside CI)
 ```
 

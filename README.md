@@ -51,6 +51,21 @@ What is open stands in [signoff/pending](signoff/pending) with its figure. The
 equivalence of the routed netlist to the RTL is one of those items; CI proves the placed
 netlist.
 
+## Known weaknesses
+
+- The selector's assertion that its local copy of the cache write slot equals the fill
+  unit's can fire at time 0 when the RTL starts from a random state, before the reset
+  synchronizer has acted. Runs that start from reset values are not affected.
+- Two mutants survive that only a late-resolving synchronizer shows: the acknowledge
+  toggles cleared at the eleventh instead of the fourth clk edge after `rst_n`, and a
+  shorter clk-side view of `hresetn`. The message model covers both (CE2, CE4); the
+  simulator has no metastability. A third survivor inverts a toggle inside a
+  synchronizer and changes nothing.
+- The routed netlist has not been proved equal to the RTL (no answer after 1,009 s);
+  the placed netlist is.
+- The ingress fences trade placed slack for the port paths (r04); the ingress-to-E2
+  copy is the worst routed path and needs an RTL or placement change.
+
 ## Layout of the repository
 
 - `rtl/` the RTL, one module per file; `rtl/models/` the project's own RAM models

@@ -76,6 +76,9 @@ export HOLD_MARGIN := 0
 # their length; with these, 210 edges.
 export ROUTING_ADJUSTMENT := M2-M3 0.3 M4-M7 0.1
 
+# Rounds of timing repair on the routed design, each routed again.
+export ROUTED_REPAIR_ROUNDS := 6
+
 # Rows are filled after routing, decaps first, each with cells of its own threshold.
 export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -146,7 +149,7 @@ $(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
 $(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
 	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \
 	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
-	  $(MAX_ROUTING_LAYER))
+	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(SUMS)/final.sum: FORCE | $(RESULTS_DIR)/routed.odb
 	$(call input_sum,$(RESULTS_DIR)/routed.def $(FUNC_SDC) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
@@ -205,22 +208,26 @@ $(RESULTS_DIR)/placed.odb: $(SUMS)/place.sum
 cts: $(RESULTS_DIR)/cts.odb
 $(RESULTS_DIR)/cts.odb: $(SUMS)/cts.sum
 	$(PNR) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/placed.def > $(RESULTS_DIR)/cts.from
 	@grep -h "^cts:\|^restitch:" $(BUILD)/logs/cts.log
 	@cat $(REPORTS_DIR)/cts.figures.txt $(REPORTS_DIR)/cts.clock.txt
 
 groute: $(RESULTS_DIR)/grouted.odb
 $(RESULTS_DIR)/grouted.odb: $(SUMS)/groute.sum
 	$(PNR) flow/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/cts.def > $(RESULTS_DIR)/grouted.from
 	@cat $(REPORTS_DIR)/grouted.figures.txt
 
 route: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png
 $(RESULTS_DIR)/routed.odb: $(SUMS)/route.sum
 	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage grouted --pending $(PENDING)
 	$(PNR) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/grouted.def > $(RESULTS_DIR)/routed.from
 	@cat $(REPORTS_DIR)/routed.figures.txt
 
 $(RESULTS_DIR)/final.odb: $(SUMS)/final.sum
 	$(PNR) flow/final.tcl > $(BUILD)/logs/final.log 2>&1 || { tail -20 $(BUILD)/logs/final.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/routed.def > $(RESULTS_DIR)/final.from
 	@cat $(REPORTS_DIR)/final.figures.txt $(REPORTS_DIR)/final.clock.txt
 
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/final.odb flow/gds.py
@@ -240,17 +247,19 @@ $(REPORTS_DIR)/placed.png: $(RESULTS_DIR)/placed.odb flow/image.tcl
 	  || { tail -20 $(BUILD)/logs/image.log; exit 1; }
 
 # CHECKS
+# The last stage reached is checked, since the tree stage orders the scan chains anew.
 check-floorplan: $(RESULTS_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/floorplan.toml --lef-dir $(PLATFORM_DIR)/lef \
-	  --floorplan $(RESULTS_DIR)/floorplan.def --placed $(RESULTS_DIR)/placed.def \
+	  --floorplan $(RESULTS_DIR)/floorplan.def --placed $(RESULTS_DIR)/$(LAST_STAGE).def \
 	  --scan-exclude '$(SCAN_EXCLUDE)' --first-stage '$(SYNC_FIRST_STAGE)' --chains $(SCAN_CHAINS) \
 	  --routing-layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-# The last stage reached is the furthest one whose result is newer than that of the
-# stage before it, so the results of an older run never count.
+# The last stage reached is the furthest one that was built from the present result of
+# the stage before it: each stage after placement keeps the hash of the DEF it read.
 LAYOUT_STAGES := placed cts grouted routed final
 LAST_STAGE = $(shell last=placed; for stage in $(wordlist 2,9,$(LAYOUT_STAGES)); do \
-  [ $(RESULTS_DIR)/$$stage.odb -nt $(RESULTS_DIR)/$$last.odb ] || break; last=$$stage; done; echo $$last)
+  [ -f $(RESULTS_DIR)/$$stage.from ] && sha256sum < $(RESULTS_DIR)/$$last.def | cmp -s - $(RESULTS_DIR)/$$stage.from \
+  || break; last=$$stage; done; echo $$last)
 
 check-slack: $(RESULTS_DIR)/placed.odb
 	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage $(LAST_STAGE) --pending $(PENDING)
@@ -268,7 +277,7 @@ equiv: $(RESULTS_DIR)/placed.odb
 	  --budget $(EQUIV_BUDGET) --threads $(THREADS) $(RTL_FILES)
 
 early: $(RESULTS_DIR)/placed.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
+	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
 
 clean:
 	rm -rf $(BUILD)

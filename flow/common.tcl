@@ -131,9 +131,10 @@ proc report_stage {name {figures {}}} {
   close $out
 }
 
-# Markers in a report of the router's checker.
+# Markers in a report of the router's checker, which writes an empty one for a clean
+# design. A missing report counts as -1, which fails the slack check.
 proc count_violations {path} {
-  if {![file exists $path]} { return 0 }
+  if {![file exists $path]} { return -1 }
   set report [open $path]
   set count [regexp -all -line {^violation type} [read $report]]
   close $report

@@ -9,8 +9,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK WIRES
-# Clock trunks run on M5 and above, whose resistance is a third of the platform's
-# average for all wires, which would overbuild the trees.
+# Clock wires are estimated as M5, where the trunks run. The platform's average for all
+# wires has three times the resistance and would overbuild the trees.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
@@ -72,8 +72,9 @@ puts "cts: [llength $input_registers] registers take clk inputs and lead by $::e
 # TREES
 # Leaf clusters span the mid channel's height, the widest band of logic, and a trunk
 # buffer reaches from the south edge to the mid channel. The RAM and input register
-# leads are built into the tree at the slow corner, so the RAM request is scaled by the
-# tree's own ratio of slow to fast insertion delay and the tree is built a second time.
+# leads are built into the tree at the slow corner, so the RAM request is scaled by a
+# ratio of slow to fast insertion delay, and the tree is built once more with the
+# measured ratio when the lead at the fast corner misses its aim.
 set plan [exec python3 -c {
 import json, sys
 plan = json.load(open(sys.argv[1]))

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
 
 read_views $::env(CORNERS)
 read_db $results/cts.odb
@@ -24,6 +25,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
+
 # The router's last word on overflow counts gcell edges that are short of real tracks.
 # Edges over the adjusted capacity alone, in the congestion report, still route.
 with_output_to_variable route_log {
@@ -48,6 +50,5 @@ set antennas [check_antennas -report_file $reports/grouted.antenna.txt]
 set congested [count_violations $reports/grouted.congestion.rpt]
 report_stage grouted [dict create overflow_edges $overflow congested_gcells $congested \
   antenna_violations $antennas]
-source $::env(FLOW_DIR)/clock_report.tcl
 report_clocks grouted
 save_stage grouted

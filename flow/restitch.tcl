@@ -60,22 +60,15 @@ foreach bterm [$block getBTerms] {
     error "restitch: chain $chain has no flops"
   }
 
-  # The pin that leads to scan_out: the port itself, or the first buffer toward it.
-  set exit ""
-  foreach reached [buffered_nets $net] {
-    if {[$reached getBTerms] ne "" && $out_bterm in [$reached getBTerms]} { set exit $reached }
-  }
-  if {$exit eq ""} {
-    error "restitch: chain $chain does not reach scan_out\[$chain\]"
-  }
+  # The chain ends on the port's own output buffer, or on the port. Buffers between
+  # the last flop and that one may also drive the flop's other loads, so they stay, and
+  # those that served the chain alone are dropped once it has moved.
+  set port_net [$out_bterm getNet]
   set exit_pin ""
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set cell [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$cell getMaster] getName]] \
-        && $exit in [buffered_nets [[$cell findITerm Y] getNet]]} {
-      set exit_pin $iterm
-    }
+  set port_driver [$port_net getFirstOutput]
+  if {$port_driver ne "NULL" && [llength [$port_net getITerms]] == 1
+      && [regexp {^BUF} [[[$port_driver getInst] getMaster] getName]]} {
+    set exit_pin [[$port_driver getInst] findITerm A]
   }
 
   # ORDER
@@ -84,10 +77,17 @@ foreach bterm [$block getBTerms] {
   foreach flop $flops {
     dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
   }
+  # No chain may end on a synchronizer's first stage: the last flop that is none goes
+  # to the end.
   set ordered [concat {*}[dict values $leaves]]
-  if {[string match $::env(SYNC_FIRST_STAGE) [[lindex $ordered end] getName]]} {
-    set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
+  set last [expr {[llength $ordered] - 1}]
+  while {$last >= 0 && [string match $::env(SYNC_FIRST_STAGE) [[lindex $ordered $last] getName]]} {
+    incr last -1
   }
+  if {$last < 0} {
+    error "restitch: chain $chain holds only synchronizer first stages"
+  }
+  set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
   # STITCH
   set previous $entry
@@ -103,9 +103,11 @@ foreach bterm [$block getBTerms] {
     set previous [[$flop findITerm QN] getNet]
   }
   if {$exit_pin eq ""} {
+    lappend dropped [$port_net getName]
     $out_bterm disconnect
     $out_bterm connect $previous
   } elseif {[$exit_pin getNet] ne $previous} {
+    lappend dropped [[$exit_pin getNet] getName]
     $exit_pin disconnect
     $exit_pin connect $previous
   }

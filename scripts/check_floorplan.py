@@ -131,7 +131,7 @@ def areas(design, cells, row_height):
         w, h = cell["size"]
         if cell["class"] == "BLOCK":
             macro_area += w * h
-        elif not comp["master"].startswith("TAPCELL"):
+        elif not comp["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
             cell_area += w * h
     core = core_box(design, row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])

@@ -93,6 +93,7 @@ Hold fails at the ingress ports (``ing_valid`` and ``ing_tag`` into the skid reg
 -11.4 ps at the fast corner), where the input budget gives a minimum delay of 0.
 
 Not yet done: timing and hold repair after detailed routing, the sign-off run on this
-layout, and the equivalence of the routed netlist (the check on the global-route
-netlist ended without an answer after 300 s, with no register relation found; the
-placed netlist is proved in CI).
+layout, and the equivalence of the routed netlist (the check ended without an answer,
+with no register relation found; the placed netlist is proved in CI). Run r05 found
+the cause: the scan reorder after the clock tree had cut functional loads from a
+buffer, so this routed layout is not the RTL's logic.

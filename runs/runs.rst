@@ -107,3 +107,33 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 42,452
      - r04-first-route.rst
+   * - r05
+     - 8f6d160
+     - clock tree
+     - -117.1
+     - -31,143
+     - -6.5
+     - not run
+     - not run
+     - not kept
+     - r05-route-repair.rst
+   * - r05
+     - 8f6d160
+     - global route
+     - -199.2
+     - -201,044
+     - 0.0
+     - 0 edges
+     - not run
+     - not kept
+     - r05-route-repair.rst
+   * - r05
+     - 8f6d160
+     - detailed route, four repair rounds, fill, GDS
+     - -21.4
+     - -711
+     - -1.1
+     - 0 edges
+     - 0
+     - not kept
+     - r05-route-repair.rst

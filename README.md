@@ -12,7 +12,7 @@ timing ECO on the routed base.
 
 <img src="runs/images/final.png" width="240" alt="routed daisy_lfe">
 
-The picture is the routed design of run r04: three back-to-back macro column pairs with
+The picture is the routed design of run r05: three back-to-back macro column pairs with
 their pins facing the channels, the mid channel with the arbiters, crossbar, return path
 and fill unit, the west ingress band, and the partition ports in the middle of the east
 edge.
@@ -21,9 +21,9 @@ edge.
 
 The design is **not signed off**, and the sign-off command has not yet been run on the
 layout. The full-size RTL passes its testbench (ten runs), its mutants and coverage. It
-places, routes with no router violation and streams to GDS at 925.9 ps, but setup
-misses by 102 ps at the slow corner and hold by 11 ps at the fast corner after detailed
-routing. The RTL is not frozen. The figures come from commit 8f6d160 of the RTL and
+places, routes with no router violation and streams to GDS at 925.9 ps, and the
+routed netlist is proved equal to the RTL, but setup misses by 21.4 ps at the slow
+corner and hold by 1.1 ps at the fast corner after detailed routing. The RTL is not frozen. The figures come from commit 8f6d160 of the RTL and
 synthesis, and from the runs named in the last column (records in `runs/`).
 
 | target | specification | measured | run |
@@ -32,24 +32,23 @@ synthesis, and from the runs named in the last column (records in `runs/`).
 | key to partition request, no contention | at most 6 cycles | 5 | bench `+test=latency`, RTL |
 | partition result to fill in every cache | at most 5 cycles | 4 | bench `+test=latency`, RTL |
 | retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | bench `+test=one_partition` |
-| core clock, base, placed | 925.9 ps | WNS +16.6 ps (ideal clocks); -122.7 ps with the ingress fences of r04 | r03, r04 |
-| core clock, base, routed | 925.9 ps, SS, 5% OCV | WNS -102.2 ps, TNS -3,912 ps (flow's timer, not sign-off) | r04 |
-| hold at FF | no violation | WNS -11.4 ps, TNS -4,069 ps | r04 |
+| core clock, base, placed | 925.9 ps | WNS +16.6 ps (ideal clocks); -122.7 ps with the ingress fences of r04 and r05 | r03, r05 |
+| core clock, base, routed | 925.9 ps, SS, 5% OCV | WNS -21.4 ps, TNS -711 ps (flow's timer, not sign-off) | r05 |
+| hold at FF | no violation | WNS -1.1 ps, one endpoint | r05 |
 | core clock, ECO | 892.9 ps | not run | |
-| instances | about 82,000 (estimate) | 115,869 routed (no taps or fill); 68,219 synthesized | r01, r04 |
-| SRAM macros | 24 | 24 | r04 |
-| SLVT share | at most 35% | 15.1% routed | r04 |
+| instances | about 82,000 (estimate) | 116,816 routed (no taps or fill), 22,456 of them hold buffers; 68,219 synthesized | r01, r05 |
+| SRAM macros | 24 | 24 | r05 |
+| SLVT share | at most 35% | 12.2% routed | r05 |
 | outline | rectangle, height 1.5 x width, 58% start | 207.14 x 310.77 um, 58.0% (follows synthesis until freeze) | r03 |
-| signal layers | M1 to M7, power on M8 and M9 | routed on M2 to M7, supply pins on M9, no router violation | r04 |
+| signal layers | M1 to M7, power on M8 and M9 | routed on M2 to M7, supply pins on M9, no router violation | r05 |
 | static IR drop | 3% per rail | not run | |
 | port budgets | limits file | in the constraints; early sign-off passes (PARTIAL by design) | `make early` |
-| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r04 |
+| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r05 |
 | mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | signoff coverage |
 
-What is open stands in [signoff/pending](signoff/pending) with its figure. The
-equivalence of the routed netlist to the RTL is one of those items; CI proves the placed
-netlist.
+What is open stands in [signoff/pending](signoff/pending) with its figure. CI proves the
+routed netlist equal to the RTL.
 
 ## Known weaknesses
 
@@ -61,10 +60,11 @@ netlist.
   shorter clk-side view of `hresetn`. The message model covers both (CE2, CE4); the
   simulator has no metastability. A third survivor inverts a toggle inside a
   synchronizer and changes nothing.
-- The routed netlist has not been proved equal to the RTL (no answer after 1,009 s);
-  the placed netlist is.
-- The ingress fences trade placed slack for the port paths (r04); the ingress-to-E2
-  copy is the worst routed path and needs an RTL or placement change.
+- The ingress fences trade placed slack for the port paths (r04, r05). The remaining
+  routed misses are all ingress input paths, and the routed slack moves by tens of ps
+  with small changes of the clock-tree leads.
+- The r04 layout was not the RTL's logic: its scan reorder cut functional loads from a
+  buffer. The equivalence check caught it and r05 fixes it.
 
 ## Layout of the repository
 

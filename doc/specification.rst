@@ -896,7 +896,7 @@ Pipeline model
 
 The pipeline model (``formal/lfe_pipeline.m``) runs cycle by cycle at two
 selectors, two partitions, one set and two keys, with a 2-way row of valid,
-epoch, key and result, and a 2-bit epoch standing for the 7-bit one. It holds
+epoch, key and result, and an epoch of two values standing for the 7-bit one. It holds
 lookups, the request queue head and hold, the rotating arbiter, fill contexts
 under the write-rate rule, the partition's fixed latency, commits with their
 sweep and ``rst_n`` with the reset sweep, and only the stalls and bypasses
@@ -911,14 +911,20 @@ commit sweep of two write slots and a reset sweep of two cycles, two commits and
 one ``rst_n`` pulse per trace, two keys offered per selector. It leaves out the
 counters, the AHB side (the message model has it) and the key and next-hop
 widths. With the fixes of this specification it passes: 7,725,063 states in
-120 s on four threads (``make model``). With the request epoch taken at the tag
-compare instead of with the boundaries, it finds the second review's case 2 at
-once: a key routed by the old boundaries is cached under the new epoch.
+120 s on four threads (``make model``). The second review's case 2 (a key routed by
+the old boundaries cached under the new epoch) is closed twice over: by taking the
+request epoch with the boundaries, and by the commit sweep owning every write slot.
+With both taken away the model finds the case at once, and with either one alone it
+passes. With ``ing_ready`` not waiting for TABLE_READY after ``rst_n`` it finds case 4
+(a result from unprogrammed boundaries). At this size the request queue's free-count
+stall never has to act, and removing the kept-way epoch check at assembly goes
+unnoticed, so those two rules rest on the testbench.
 
 The fill unit's RTL was written from the plan's fill rules and the message
 model's findings while this model was still being built, and the model then
 confirmed those rules. One difference stands. A staged commit is applied by the
 RTL once the last sweep row has been accepted, which is up to L + 4 cycles
-before that row is written. The model, whose 2-bit epoch comes round after two
-commits, waits for the write. With the 7-bit epoch an early apply cannot bring a
-stale entry back, so the RTL keeps it.
+before that row is written. With its two-value epoch, which comes round after two
+commits, the model fails on that early apply, and with three epoch values it passes
+(9,433,903 states). With the 7-bit epoch an early apply cannot bring a stale entry
+back, so the RTL keeps it.

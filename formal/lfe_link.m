@@ -81,7 +81,7 @@ var
   commit_live : boolean;
   live_stamp : stamp_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function wire (v : boolean; s : stamp_t) : wire_t;
 var w : wire_t;
@@ -247,7 +247,8 @@ begin
   end;
 end;
 
-ruleset start_hreset : boolean; meta_clk_reset : boolean; meta_view : boolean; meta_commit_ack : boolean; meta_read_ack : boolean do
+ruleset start_hreset : boolean; meta_clk_reset : boolean; meta_view : boolean;
+        meta_commit_ack : boolean; meta_read_ack : boolean do
 rule "hclk edge"
   edges >= CLK_EDGES_MIN
   & (!start_hreset | resets_left > 0 & hresetn)

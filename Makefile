@@ -101,7 +101,8 @@ export PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 # PICTURE
 IMAGE_RESOLUTION := 0.25
 
-.PHONY: all synth units floorplan pdn scan place cts groute route image check-floorplan check-slack equiv early clean FORCE
+.PHONY: all synth units floorplan pdn scan place cts groute route image check-floorplan check-slack check-vt \
+  check-clocks equiv early signoff clean FORCE
 all: place image check-floorplan
 
 # INPUT SUMS
@@ -264,6 +265,22 @@ LAST_STAGE = $(shell last=placed; for stage in $(wordlist 2,9,$(LAYOUT_STAGES));
 check-slack: $(RESULTS_DIR)/placed.odb
 	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage $(LAST_STAGE) --pending $(PENDING)
 
+# The specification caps SLVT at 35% of the cells. Taps, fill and decaps are not counted.
+MAX_SLVT_PCT := 35
+check-vt: $(RESULTS_DIR)/placed.odb
+	python3 scripts/check_vt.py $(RESULTS_DIR)/$(LAST_STAGE).def --max-slvt-pct $(MAX_SLVT_PCT) \
+	  --physical $(PHYSICAL_CELLS)
+
+# The clock tree's own aims: skew and insertion delay over every register and RAM of a
+# clock, and the RAM clocks ahead of their drivers by the fast corner's hold need.
+CLOCK_MAX_SKEW := 60
+CLOCK_MAX_INSERTION := 420
+RAM_LEAD_RANGE := 20 50
+check-clocks: $(RESULTS_DIR)/placed.odb
+	@test "$(LAST_STAGE)" != placed || { echo "check-clocks: no clock tree has been built"; exit 1; }
+	python3 scripts/check_clocks.py $(REPORTS_DIR)/$(LAST_STAGE).clock.txt --max-skew-ps $(CLOCK_MAX_SKEW) \
+	  --max-insertion-ps $(CLOCK_MAX_INSERTION) --ram-lead-ps $(RAM_LEAD_RANGE)
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. The RAMs are compared at their pins,
 # scan is held off, and the scan outputs are left out of both designs.
@@ -278,6 +295,23 @@ equiv: $(RESULTS_DIR)/placed.odb
 
 early: $(RESULTS_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
+
+# SIGN-OFF
+# The whole sign-off on the routed design, then the project's own checks. Every step runs
+# and the target fails when any of them failed. SIGNOFF_ARGS=--record renews the
+# recorded figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: route
+	@failed=""; \
+	$(PIN) signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory check-slack || failed="$$failed check-slack"; \
+	$(MAKE) --no-print-directory check-vt || failed="$$failed check-vt"; \
+	$(MAKE) --no-print-directory check-clocks || failed="$$failed check-clocks"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
+	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 clean:
 	rm -rf $(BUILD)

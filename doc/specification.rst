@@ -772,6 +772,17 @@ What the margins mean for the design:
   for ASAP7 is 5% of the period or 30 ps), and the tree builder balances them
   with the rest of the domain.
 
+The clock trees have aims of their own, which ``make check-clocks`` holds the
+last stage of the layout to, at the slow and the fast corner:
+
+- The arrivals at every register of a clock spread over at most 60 ps, about
+  6.5% of the clk period.
+- No register or RAM clock pin is reached later than 420 ps after the clock
+  port. The OCV derate takes 10% of the insertion delay from every port path, so
+  this keeps that loss under about 40 ps.
+- The RAM clock pins arrive 20 to 50 ps before the registers that drive the
+  RAMs at the fast corner, on average, and no later than them at the slow one.
+
 Biased workload
 ---------------
 
@@ -911,7 +922,7 @@ commit sweep of two write slots and a reset sweep of two cycles, two commits and
 one ``rst_n`` pulse per trace, two keys offered per selector. It leaves out the
 counters, the AHB side (the message model has it) and the key and next-hop
 widths. With the fixes of this specification it passes: 7,725,063 states in
-120 s on four threads (``make model``). The second review's case 2 (a key routed by
+131 s on four threads (``make model``). The second review's case 2 (a key routed by
 the old boundaries cached under the new epoch) is closed twice over: by taking the
 request epoch with the boundaries, and by the commit sweep owning every write slot.
 With both taken away the model finds the case at once, and with either one alone it
@@ -924,7 +935,9 @@ The fill unit's RTL was written from the plan's fill rules and the message
 model's findings while this model was still being built, and the model then
 confirmed those rules. One difference stands. A staged commit is applied by the
 RTL once the last sweep row has been accepted, which is up to L + 4 cycles
-before that row is written. With its two-value epoch, which comes round after two
-commits, the model fails on that early apply, and with three epoch values it passes
-(9,433,903 states). With the 7-bit epoch an early apply cannot bring a stale entry
+before that row is written. The model has a switch for that early apply
+(``APPLY_AFTER_SWEEP_WRITES`` false). With its two-value epoch, which comes round
+after two commits, the model then fails ("cached current entries hold current
+results"), and with three epoch values it passes (9,360,631 states in 338 s on two
+threads, run by hand outside ``make model`` because it takes more than five minutes). With the 7-bit epoch an early apply cannot bring a stale entry
 back, so the RTL keeps it.

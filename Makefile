@@ -296,6 +296,51 @@ equiv: $(RESULTS_DIR)/placed.odb
 early: $(RESULTS_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
 
+# HAND-OFF
+# Views of the routed block for the chip. Every corner's timing view takes a session of
+# its own, and the slow one also writes the SPEF, the netlist and the abstract.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC := $(HANDOFF_WORK)/$(DESIGN_NAME)_views.sdc
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+  $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.spef .v .lef)
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
+  $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+.PHONY: handoff check-handoff
+handoff: $(HANDOFF_FILES)
+
+# The timing views are written without the ports' driving cells, because the timing model
+# would count a driving cell into every arc of its port.
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# Scan is held off in the timing views, as in functional sign-off.
+$(HANDOFF_VIEWS) &: $(RESULTS_DIR)/final.odb $(HANDOFF_SDC) flow/common.tcl flow/handoff.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$corner"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) SDC_FILE=$(abspath $(HANDOFF_SDC)) SIGNOFF_MODE=func \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
+	done
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Each view read back in a fresh session and held to the RTL's ports, the abstract to the
+# routed die and layers, and the timing views to their order of speed.
+check-handoff:
+	$(PIN) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --design $(DESIGN_NAME) \
+	  --corners $(HANDOFF_CORNERS) --rtl rtl/$(DESIGN_NAME).sv --def $(RESULTS_DIR)/final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
+	  --supply-layer M9 --sdc $(foreach mode,func shift,constraints/$(DESIGN_NAME)_$(mode).sdc)
+
 # SIGN-OFF
 # The whole sign-off on the routed design, then the project's own checks. Every step runs
 # and the target fails when any of them failed. SIGNOFF_ARGS=--record renews the
@@ -311,6 +356,7 @@ signoff: route
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory handoff check-handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 clean:

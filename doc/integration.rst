@@ -125,9 +125,10 @@ Scan
 Power
 -----
 
-- The supply reaches the block through its M8 and M9 mesh pins (VDD and VSS).
-  Signals use M1 to M7 only, and the block's abstract blocks M1 to M7 over its
-  whole area.
+- The supply reaches the block through its M9 pins (ten for VDD and ten for
+  VSS), on the straps of its M8 and M9 mesh.
+  Signals use M1 to M7 only. The block's abstract blocks M1 to M8 over its
+  whole area and leaves M9 open, so the chip's grid can reach the pins.
 - The block is signed off at 3% static IR drop per rail, measured from its own
   pins, with 5 mW per tag RAM and 3 mW per result RAM at 1.12 GHz (estimates).
   Because the drops of the levels add, the chip grid's drop down to these pins
@@ -140,15 +141,25 @@ Hand-off
 
 Both revisions are delivered, the base at 925.9 ps and the ECO revision at
 892.9 ps. The ECO revision keeps the base's ports, pin positions, macros, power
-grid and clock tree, and the chip sees the same abstract. For each, the
-Makefile builds these views from the routed database:
+grid and clock tree, and the chip sees the same abstract. ``make handoff``
+builds these views of the base revision from its routed database into
+``build/flow/handoff``:
 
 - GDS and LEF,
 - Liberty timing views for each sign-off corner, written from a constraint set
   without the driving-cell lines,
 - the Verilog netlist with the scan chains stitched,
-- SPEF for each corner,
+- one SPEF, which serves every corner because the kit has one set of
+  extraction rules,
 - the SDC for the ``func`` and ``shift`` modes.
+
+The ECO revision has no routed database yet, so its views are not built.
+
+The ``func`` SDC takes its port delays from the mean clock arrival through the
+``at_mean_arrival`` procedure of the sign-off command's ``sdc.tcl``, which it
+sources, and holds ``scan_en`` and ``test_mode`` at 0 only when the environment
+sets ``SIGNOFF_MODE``. A chip flow that reads it must provide both, or replace
+those lines with its own.
 
 The runs table in ``runs/`` gives the sign-off figures of each revision,
 including the round-by-round ECO table of WNS, TNS, hold and instances touched.

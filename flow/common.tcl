@@ -12,7 +12,7 @@ proc run_hook {name} {
 
 # LIBRARIES
 # Placement times the slow corner alone. From the clock tree on, the fast corner joins it
-# for hold, and the RAMs' typical view serves both.
+# for hold, and the RAMs' typical view serves every corner.
 proc read_views {{corners slow}} {
   set ::corners $corners
   set platform $::env(PLATFORM_DIR)
@@ -31,7 +31,7 @@ proc read_views {{corners slow}} {
   set cells $platform/lib/NLDM
   foreach corner $corners {
     set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-    set process [dict get {slow SS fast FF} $corner]
+    set process [dict get {slow SS typical TT fast FF} $corner]
     foreach vt $::env(ASAP7_USE_VT) {
       read_liberty {*}$scene $cells/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
       read_liberty {*}$scene $cells/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+OUTPUT_CLOCKS = ("clk", "hclk")
+
+
+# RTL PORTS
+def rtl_ports(path, module):
+    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+    header = re.search(rf"\bmodule\s+{module}\s*#\s*\((.*?)\)\s*\((.*?)\)\s*;", text, re.S)
+    if not header:
+        raise SystemExit(f"check_handoff: no header of module {module} in {path}")
+    parameters = {name: int(value) for name, value in
+                  re.findall(r"parameter\s+int\s+(\w+)\s*=\s*(\d+)", header.group(1))}
+    ports = {}
+    for direction, msb, lsb, name in re.findall(
+            r"\b(input|output)\s+logic\s*(?:\[([^:\]]+):([^\]]+)\])?\s*(\w+)", header.group(2)):
+        width = None
+        if msb:
+            width = abs(eval(msb, {"__builtins__": {}}, parameters) - eval(lsb, {"__builtins__": {}}, parameters)) + 1
+        ports[name] = (direction, width)
+    return ports
+
+
+def port_bits(ports):
+    bits = {}
+    for name, (direction, width) in ports.items():
+        if width is None:
+            bits[name] = direction
+        else:
+            bits.update({f"{name}[{index}]": direction for index in range(width)})
+    return bits
+
+
+def compare_bits(expected, found):
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    turned = sorted(name for name in set(expected) & set(found) if expected[name] != found[name])
+    problems = []
+    for label, names in (("missing", missing), ("extra", extra), ("wrong direction", turned)):
+        if names:
+            problems.append(f"{len(names)} {label}, such as {', '.join(names[:3])}")
+    return problems
+
+
+# TOOL SESSIONS
+def run_session(command, script):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as file:
+        file.write(script)
+    try:
+        result = subprocess.run(command + [file.name], capture_output=True, text=True)
+    except OSError as error:
+        return 1, str(error)
+    finally:
+        Path(file.name).unlink()
+    output = result.stdout + result.stderr
+    return (result.returncode or len(error_lines(output))), output
+
+
+def error_lines(output):
+    return [line for line in output.splitlines() if line.startswith("Error") or "[ERROR" in line]
+
+
+def failure(output):
+    return (error_lines(output) or output.strip().splitlines() or ["no output"])[0][:160]
+
+
+def liberty_pins(path, library, cell):
+    script = f"""read_liberty {{{path}}}
+foreach pin [get_lib_pins {{{library}/{cell}/*}}] {{
+  if {{[$pin is_bus]}} continue
+  puts "pin [get_name $pin] [get_property $pin direction]"
+}}
+"""
+    status, output = run_session(["sta", "-no_init", "-exit"], script)
+    pins = dict(re.findall(r"^pin (\S+) (\w+)$", output, re.M))
+    return status, output, pins
+
+
+def lef_facts(tech_lef, block_lef, cell):
+    script = f"""read_lef {{{tech_lef}}}
+read_lef {{{block_lef}}}
+set tech [ord::get_db_tech]
+set micron [$tech getDbUnitsPerMicron]
+foreach layer [$tech getLayers] {{
+  if {{[$layer getType] eq "ROUTING"}} {{ puts "layer [$layer getName] [$layer getRoutingLevel]" }}
+}}
+set master [[ord::get_db] findMaster {cell}]
+puts "size [expr {{[$master getWidth] / double($micron)}}] [expr {{[$master getHeight] / double($micron)}}]"
+foreach mterm [$master getMTerms] {{
+  foreach mpin [$mterm getMPins] {{
+    foreach box [$mpin getGeometry] {{
+      puts "pin [$mterm getName] [$mterm getIoType] [$mterm getSigType] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }}
+  }}
+}}
+foreach box [$master getObstructions] {{
+  set layer [$box getTechLayer]
+  if {{$layer ne "NULL"}} {{ puts "obstruction [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]" }}
+}}
+puts "width [$master getWidth] height [$master getHeight]"
+"""
+    status, output = run_session(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit"], script)
+    return status, output
+
+
+# LIBERTY TABLES
+def liberty_groups(path):
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
+    tokens = re.findall(r'"[^"]*"|[{}();:,]|[^\s{}();:,"]+', text)
+    root = {"type": "file", "args": [], "attributes": {}, "groups": []}
+    stack = [root]
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if token == "}":
+            stack.pop()
+            position += 1
+            continue
+        name = token
+        following = tokens[position + 1] if position + 1 < len(tokens) else ""
+        if following == ":":
+            end = tokens.index(";", position)
+            stack[-1]["attributes"][name] = " ".join(tokens[position + 2:end]).strip('"')
+            position = end + 1
+        elif following == "(":
+            close = tokens.index(")", position)
+            args = [token.strip('"') for token in tokens[position + 2:close] if token != ","]
+            if close + 1 < len(tokens) and tokens[close + 1] == "{":
+                group = {"type": name, "args": args, "attributes": {}, "groups": []}
+                stack[-1]["groups"].append(group)
+                stack.append(group)
+                position = close + 2
+            else:
+                stack[-1]["attributes"].setdefault(name, args)
+                position = close + 2 if close + 1 < len(tokens) and tokens[close + 1] == ";" else close + 1
+        else:
+            position += 1
+    return root
+
+
+def liberty_cell(path, cell):
+    """The cell's pin groups {pin: direction}, and {pin: (rise, fall)} of the late arcs from a
+    clock to each output at the tables' first point."""
+    root = liberty_groups(path)
+    cells = [group for library in root["groups"] for group in library["groups"]
+             if group["type"] == "cell" and group["args"] == [cell]]
+    if not cells:
+        return {}, {}
+    pins = {}
+    arcs = {}
+
+    def visit(group, direction):
+        for child in group["groups"]:
+            own = child["attributes"].get("direction", direction)
+            if child["type"] == "pin":
+                pins[child["args"][0]] = own
+            if child["type"] == "pin" and own == "output":
+                for timing in child["groups"]:
+                    attributes = timing["attributes"]
+                    if (timing["type"] != "timing" or attributes.get("related_pin") not in OUTPUT_CLOCKS
+                            or attributes.get("timing_type") != "rising_edge" or "sdf_cond" in attributes):
+                        continue
+                    tables = {table["type"]: table["attributes"]["values"] for table in timing["groups"]
+                              if table["type"] in ("cell_rise", "cell_fall")}
+                    if len(tables) == 2:
+                        arcs[child["args"][0]] = tuple(float(tables[edge][0].split(",")[0])
+                                                       for edge in ("cell_rise", "cell_fall"))
+            if child["type"] in ("bus", "bundle"):
+                visit(child, own)
+
+    visit(cells[0], None)
+    return pins, arcs
+
+
+# CHECKS
+def main():
+    parser = argparse.ArgumentParser(description="Reads the hand-off views back and holds them to the RTL's ports")
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--corners", nargs="+", required=True, help="slowest first, fastest last")
+    parser.add_argument("--rtl", required=True, help="the top-level RTL file")
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that gives the die")
+    parser.add_argument("--top-signal-layer", required=True)
+    parser.add_argument("--supply-layer", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="the constraints that the views copy, by mode")
+    parser.add_argument("--show-pin", default="res_valid[0]")
+    args = parser.parse_args()
+
+    views = Path(args.views)
+    bits = port_bits(rtl_ports(args.rtl, args.design))
+    failed = 0
+
+    def check(name, ok, detail):
+        nonlocal failed
+        print(f"{'PASS' if ok else 'FAIL'}  {name:34s} {detail}")
+        failed += 0 if ok else 1
+
+    def present(path):
+        ok = path.is_file() and path.stat().st_size > 0
+        if not ok:
+            check(path.name, False, "missing or empty")
+        return ok
+
+    # LIBERTY
+    delays = {}
+    for corner in args.corners:
+        path = views / f"{args.design}_{corner}.lib"
+        if not present(path):
+            continue
+        status, output, pins = liberty_pins(path, f"{args.design}_{corner}", args.design)
+        check(f"{path.name} read", status == 0 and bool(pins), f"{len(pins)} pins" if status == 0 else failure(output))
+        if status:
+            continue
+        problems = compare_bits(bits, pins)
+        check(f"{path.name} ports", not problems, "; ".join(problems) or f"{len(bits)} port bits as in the RTL")
+        groups, delays[corner] = liberty_cell(path, args.design)
+        problems = compare_bits(bits, groups)
+        check(f"{path.name} pin groups", not problems, "; ".join(problems) or f"{len(bits)} port bits as in the RTL")
+
+    outputs = sorted(name for name, direction in bits.items() if direction == "output")
+    if len(args.corners) < 2:
+        check("clock to output by corner", False, "needs two corners or more")
+    elif len(delays) == len(args.corners):
+        for corner in args.corners:
+            rise, fall = delays[corner].get(args.show_pin, (float("nan"), float("nan")))
+            print(f"      clock to {args.show_pin} at {corner:8s} rise {rise:7.1f} ps  fall {fall:7.1f} ps")
+        unordered = []
+        for name in outputs:
+            found = [delays[corner].get(name) for corner in args.corners]
+            if None in found or any(later[edge] >= earlier[edge] for earlier, later in zip(found, found[1:])
+                                    for edge in (0, 1)):
+                unordered.append(name)
+        check("clock to output by corner", not unordered and args.show_pin in delays[args.corners[0]],
+              f"{len(outputs) - len(unordered)} of {len(outputs)} outputs faster at each corner than at the one before"
+              + (f", not {', '.join(unordered[:3])}" if unordered else ""))
+    else:
+        check("clock to output by corner", False, "a timing view is missing or unread")
+
+    # ABSTRACT
+    die = None
+    with open(args.def_file) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                def_micron = int(line.split()[3])
+            match = re.match(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+            if match:
+                x0, y0, x1, y1 = map(int, match.groups())
+                die = ((x1 - x0) / def_micron, (y1 - y0) / def_micron)
+                break
+    lef = views / f"{args.design}.lef"
+    if present(lef) and die:
+        status, output = lef_facts(args.tech_lef, lef, args.design)
+        levels = {name: int(level) for name, level in re.findall(r"^layer (\S+) (\d+)$", output, re.M)}
+        size = re.search(r"^size (\S+) (\S+)$", output, re.M)
+        extent = re.search(r"^width (\d+) height (\d+)$", output, re.M)
+        check(f"{lef.name} read", status == 0 and bool(size and extent),
+              "read" if status == 0 else failure(output))
+        if size and extent:
+            width, height = float(size.group(1)), float(size.group(2))
+            check(f"{lef.name} size", abs(width - die[0]) < 0.0005 and abs(height - die[1]) < 0.0005,
+                  f"{width:.3f} x {height:.3f} um, die {die[0]:.3f} x {die[1]:.3f} um")
+            pins = {}
+            supply = {}
+            for name, io_type, signal, layer, *box in re.findall(
+                    r"^pin (\S+) (\w+) (\w+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$", output, re.M):
+                if signal in ("POWER", "GROUND"):
+                    supply.setdefault(name, []).append((layer, *map(int, box)))
+                else:
+                    pins[name] = {"INPUT": "input", "OUTPUT": "output"}.get(io_type, io_type.lower())
+            problems = compare_bits(bits, pins)
+            check(f"{lef.name} ports", not problems, "; ".join(problems) or f"{len(bits)} port bits as in the RTL")
+
+            obstructions = {}
+            for layer, *box in re.findall(r"^obstruction (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)$", output, re.M):
+                obstructions.setdefault(layer, []).append(tuple(map(int, box)))
+            whole = (0, 0, int(extent.group(1)), int(extent.group(2)))
+            top = levels.get(args.top_signal_layer, 0)
+            signal_layers = sorted((layer for layer, level in levels.items() if 1 <= level <= top), key=levels.get)
+            open_layers = [layer for layer in signal_layers if not any(
+                box[0] <= whole[0] and box[1] <= whole[1] and box[2] >= whole[2] and box[3] >= whole[3]
+                for box in obstructions.get(layer, []))]
+            check("signal layers blocked", bool(signal_layers) and not open_layers,
+                  f"{signal_layers[0]} to {signal_layers[-1]} over the whole block" if signal_layers and not open_layers
+                  else f"not blocked over the whole block: {', '.join(open_layers) or 'no layers'}")
+
+            shapes = [shape for name in ("VDD", "VSS") for shape in supply.get(name, [])]
+            on_layer = all(shape[0] == args.supply_layer for shape in shapes)
+            covered = [shape for shape in shapes for box in obstructions.get(args.supply_layer, [])
+                       if box[0] < shape[3] and shape[1] < box[2] and box[1] < shape[4] and shape[2] < box[3]]
+            check("supply pins", all(supply.get(name) for name in ("VDD", "VSS")) and on_layer and not covered,
+                  f"VDD {len(supply.get('VDD', []))} and VSS {len(supply.get('VSS', []))} shapes on {args.supply_layer}, "
+                  f"{len(covered)} under an obstruction" + ("" if on_layer else ", some on other layers"))
+    elif not die:
+        check("die", False, f"no DIEAREA in {args.def_file}")
+
+    # NETLIST
+    netlist = views / f"{args.design}.v"
+    if present(netlist):
+        text = netlist.read_text()
+        module = re.search(rf"\bmodule\s+{args.design}\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
+        found = {}
+        listed = []
+        if module:
+            listed = re.findall(r"\\?[\w\[\]$]+", module.group(1))
+            for direction, msb, lsb, names in re.findall(
+                    r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", module.group(2), re.M):
+                for name in names.replace(",", " ").split():
+                    found[name] = (direction, abs(int(msb) - int(lsb)) + 1 if msb else None)
+        expected = rtl_ports(args.rtl, args.design)
+        differ = sorted(name for name in set(expected) | set(found) if expected.get(name) != found.get(name))
+        check(f"{netlist.name} ports", bool(module) and not differ and sorted(listed) == sorted(found),
+              f"{len(found)} ports, names, directions and widths as in the RTL" if module and not differ
+              else f"{len(differ)} differ, such as {', '.join(differ[:3])}" if module else "no module header")
+
+    # SPEF
+    spef = views / f"{args.design}.spef"
+    if present(spef):
+        design = None
+        ports = {}
+        section = False
+        with open(spef) as file:
+            for line in file:
+                if line.startswith("*DESIGN "):
+                    design = line.split()[1].strip('"')
+                elif line.startswith("*PORTS"):
+                    section = True
+                elif section and line.startswith("*") and not line.startswith("*PORTS"):
+                    break
+                elif section and line.strip():
+                    name, direction = line.split()[:2]
+                    ports[name] = {"I": "input", "O": "output"}.get(direction, direction)
+        problems = compare_bits(bits, ports)
+        check(f"{spef.name} ports", design == args.design and not problems,
+              "; ".join(problems) or f"design {design}, {len(ports)} ports as in the RTL")
+
+    # GDS AND CONSTRAINTS
+    gds = views / f"{args.design}.gds"
+    if present(gds):
+        check(gds.name, True, f"{gds.stat().st_size} bytes")
+    for source in map(Path, args.sdc):
+        copy = views / source.name
+        if present(copy):
+            check(copy.name, copy.read_bytes() == source.read_bytes(), f"same as {source}")
+
+    print(f"check_handoff: {'FAIL, ' + str(failed) + ' failed' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -137,3 +137,27 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - not kept
      - r05-route-repair.rst
+   * - r06
+     - 3e8ff31
+     - full sign-off of the r05 layout, both modes, SS, TT and FF
+     - +32.1 (sign-off)
+     - 0 (sign-off)
+     - +6.2 (sign-off)
+     - 0 edges
+     - 0
+     - 42,185
+     - r06-first-signoff.rst
+   * - r07
+     - 3e8ff31
+     - ``make signoff`` from a clean checkout of 5c9eca3: flow to GDS, SIGNOFF PASS
+     - +32.1 (sign-off), -21.4 (flow)
+     - 0 (sign-off)
+     - +6.2 (sign-off), -1.1 (flow)
+     - 0 edges
+     - 0
+     - 42,185
+     - r07-clean-signoff.rst
+
+``signoff.csv`` holds the figures that the sign-off command recorded in r07
+(``make signoff SIGNOFF_ARGS=--record``), as it wrote them. Later sign-off runs are
+held to within 2% of them.

@@ -1,2 +1,3 @@
-# Timing, repairs and reports foretell the sign-off timer rather than the plain estimate.
-set_signoff_aim
+# Timing, repairs and reports read paths as sign-off does: by the tables, with the
+# constraints' derates and no further factors.
+set_signoff_aim -placed

@@ -43,6 +43,9 @@ export MIN_ROUTING_LAYER := M2
 export MIN_CLK_ROUTING_LAYER := M4
 export MAX_ROUTING_LAYER := M7
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+# The kit's hold-delay cells fall under the *xp* pattern above. The layout frees them, so
+# that a hold fix is one delay cell rather than a chain of plain buffers.
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # CLOCK TREE
 # From the tree on, hold is timed at the fast corner beside the slow one.
@@ -64,10 +67,14 @@ export CTS_LEAD_TOLERANCE := 5
 export RAM_CLOCK_PIN := clk
 export RAM_HOLD_COVER := 0.99
 export RAM_SETUP_KEEP := 20
-export INPUT_REGISTER_LEAD := 20
-# Timing under the sign-off aim already counts what switching neighbours take from hold,
-# so no further margin is kept.
+# Port registers are built at the mean arrival that the port budgets count from. An
+# early lead buys input hold with ingress setup, which the ECO clock takes 11.6 ps of.
+export INPUT_REGISTER_LEAD := 0
+# The flow's timer reads hold as sign-off does, so hold repair aims at zero.
 export HOLD_MARGIN := 0
+# Every repair keeps the 33 ps between the base and the ECO clock in hand, since the ECO
+# may touch only 6% of the instances and none of the clock tree.
+export SETUP_MARGIN := 33
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router. M2 and
@@ -115,7 +122,7 @@ define input_sum
 endef
 
 STAGE_SETTINGS := $(DESIGN_NAME) $(PLATFORM_DIR) $(ASAP7_USE_VT) $(MACROS) $(CLK_PERIOD_PS) \
-  $(TOOL_VERSIONS) $(DONT_USE_CELLS) $(PHYSICAL_CELLS)
+  $(TOOL_VERSIONS) $(DONT_USE_CELLS) $(HOLD_CELLS) $(PHYSICAL_CELLS)
 
 $(SUMS)/synth.sum: FORCE
 	$(call input_sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(STAGE_SETTINGS))
@@ -133,24 +140,24 @@ $(SUMS)/scan.sum: FORCE | $(RESULTS_DIR)/pdn.odb
 $(SUMS)/place.sum: FORCE | $(RESULTS_DIR)/scan.odb
 	$(call input_sum,$(RESULTS_DIR)/scan.def $(FUNC_SDC) flow/common.tcl flow/place.tcl flow/stitch.tcl \
 	  $(POST_READ_TCL) $(POST_PLACE_TCL),$(STAGE_SETTINGS) $(PLACE_DENSITY) $(INGRESS_FENCE_WIDTH) $(SYNC_FIRST_STAGE) \
-	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN))
 
 $(SUMS)/cts.sum: FORCE | $(RESULTS_DIR)/placed.odb
 	$(call input_sum,$(RESULTS_DIR)/placed.def $(FUNC_SDC) flow/common.tcl flow/cts.tcl flow/clock_report.tcl \
 	  flow/restitch.tcl $(RESULTS_DIR)/floorplan_plan.json $(POST_READ_TCL) $(POST_CTS_TCL),$(STAGE_SETTINGS) \
 	  $(CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
 	  $(CTS_MAX_SLEW) $(CTS_SLOW_OVER_FAST) $(CTS_LEAD_TOLERANCE) $(RAM_CLOCK_PIN) $(RAM_HOLD_COVER) \
-	  $(RAM_SETUP_KEEP) $(INPUT_REGISTER_LEAD) $(HOLD_MARGIN) $(SYNC_FIRST_STAGE))
+	  $(RAM_SETUP_KEEP) $(INPUT_REGISTER_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SYNC_FIRST_STAGE))
 
 $(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
 	$(call input_sum,$(RESULTS_DIR)/cts.def $(FUNC_SDC) flow/common.tcl flow/groute.tcl flow/clock_report.tcl \
-	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT) \
+	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTING_ADJUSTMENT) \
 	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
 	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \
 	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
-	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTED_REPAIR_ROUNDS))
 
 $(SUMS)/final.sum: FORCE | $(RESULTS_DIR)/routed.odb
 	$(call input_sum,$(RESULTS_DIR)/routed.def $(FUNC_SDC) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
@@ -219,7 +226,7 @@ $(RESULTS_DIR)/grouted.odb: $(SUMS)/groute.sum
 	@sha256sum < $(RESULTS_DIR)/cts.def > $(RESULTS_DIR)/grouted.from
 	@cat $(REPORTS_DIR)/grouted.figures.txt
 
-route: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png
+route: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png $(REPORTS_DIR)/final_units.png
 $(RESULTS_DIR)/routed.odb: $(SUMS)/route.sum
 	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage grouted --pending $(PENDING)
 	$(PNR) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
@@ -239,6 +246,11 @@ $(REPORTS_DIR)/final.png: $(RESULTS_DIR)/final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_FILE=$@ \
 	  IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/final_image.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/final_image.log; exit 1; }
+
+# Cells coloured by unit, with the RAMs, the mid channel and the ports.
+$(REPORTS_DIR)/final_units.png: $(RESULTS_DIR)/final.odb flow/units_image.py
+	$(PIN) python3 flow/units_image.py --def $(RESULTS_DIR)/final.def --plan $(RESULTS_DIR)/floorplan_plan.json \
+	  --lef $(CELL_LEFS) --out $@
 
 # PICTURE
 image: $(REPORTS_DIR)/placed.png
@@ -272,14 +284,29 @@ check-vt: $(RESULTS_DIR)/placed.odb
 	  --physical $(PHYSICAL_CELLS)
 
 # The clock tree's own aims: skew and insertion delay over every register and RAM of a
-# clock, and the RAM clocks ahead of their drivers by the fast corner's hold need.
+# clock, and the RAM clocks close to their drivers.
 CLOCK_MAX_SKEW := 60
 CLOCK_MAX_INSERTION := 420
-RAM_LEAD_RANGE := 20 50
+RAM_LEAD_RANGE := -10 50
 check-clocks: $(RESULTS_DIR)/placed.odb
 	@test "$(LAST_STAGE)" != placed || { echo "check-clocks: no clock tree has been built"; exit 1; }
 	python3 scripts/check_clocks.py $(REPORTS_DIR)/$(LAST_STAGE).clock.txt --max-skew-ps $(CLOCK_MAX_SKEW) \
 	  --max-insertion-ps $(CLOCK_MAX_INSERTION) --ram-lead-ps $(RAM_LEAD_RANGE)
+
+# HOLD CENSUS
+# The hold buffers of the last stage by class of path, binding corner and the stage that
+# added them, timed on the parasitics of the last sign-off run.
+CENSUS_DIR := $(BUILD)/census
+CENSUS_SPEF ?= build/signoff/$(DESIGN_NAME)/parasitics
+.PHONY: hold-census
+hold-census: $(RESULTS_DIR)/placed.odb
+	@mkdir -p $(CENSUS_DIR)
+	CENSUS_DEF=$(RESULTS_DIR)/$(LAST_STAGE).def CENSUS_FILE=$(CENSUS_DIR)/hold.tsv \
+	  CENSUS_SPEF="slow $(CENSUS_SPEF)/SS.spef fast $(CENSUS_SPEF)/FF.spef" \
+	  $(PIN) openroad -no_init -exit flow/hold_census.tcl > $(CENSUS_DIR)/census.log 2>&1 \
+	  || { tail -20 $(CENSUS_DIR)/census.log; exit 1; }
+	python3 scripts/hold_census.py $(CENSUS_DIR)/hold.tsv \
+	  --stages $(foreach stage,cts grouted routed,$(stage)=$(RESULTS_DIR)/$(stage).v)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL. The RAMs are compared at their pins,

@@ -780,8 +780,12 @@ last stage of the layout to, at the slow and the fast corner:
 - No register or RAM clock pin is reached later than 420 ps after the clock
   port. The OCV derate takes 10% of the insertion delay from every port path, so
   this keeps that loss under about 40 ps.
-- The RAM clock pins arrive 20 to 50 ps before the registers that drive the
-  RAMs at the fast corner, on average, and no later than them at the slow one.
+- The RAM clock pins arrive, on average, no more than 10 ps after and no more
+  than 50 ps before the registers that drive the RAMs, at both corners. The RAM
+  inputs meet their 50 ps hold at the fast corner with no lead (99% of them
+  with 4.6 ps or more to spare under ideal clocks), and a lead delays the rest
+  of the tree: 30 ps asked at the RAMs made every other sink 55 ps later at the
+  slow corner.
 
 Biased workload
 ---------------

@@ -49,6 +49,7 @@ proc read_timing_setup {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use $::env(HOLD_CELLS)
 }
 
 # After the tree, port delays count from the register nearest the mean arrival of its

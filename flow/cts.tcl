@@ -15,10 +15,10 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
 # RAM CLOCK OFFSET
-# The RAMs ask 50 ps of hold at every corner, which the registers that drive them give
-# at the slow corner but not at the fast one. Their clocks are to lead those registers'
-# by the hold that nearly all RAM inputs miss at the fast corner under ideal clocks, as
-# far as the setup slack at those inputs allows, so that few of them need hold buffers.
+# The RAMs ask 50 ps of hold at every corner. Their clocks are to lead the registers
+# that drive them by the hold that nearly all RAM inputs miss at the fast corner under
+# ideal clocks, as far as the setup slack at those inputs allows. A lead delays the
+# rest of the tree, since the RAM pins cannot be reached sooner.
 set block [ord::get_db_block]
 set ram_clocks {}
 set ram_inputs {}
@@ -52,8 +52,8 @@ foreach pin [get_fanin -to $ram_inputs -startpoints_only] {
 # INPUT PORT REGISTERS
 # Input ports are timed from the register nearest the mean arrival, with no common clock
 # path, so their hold pays the early and late derates on the whole insertion delay. The
-# registers that take clk inputs are built a little early to pay part of it, well within
-# the window that sign-off allows port registers about the mean.
+# registers that take clk inputs can be built early to pay part of it, within the window
+# that sign-off allows port registers about the mean.
 set data_inputs [lmap port [all_inputs -no_clocks] {
   if {[string match {scan_*} [get_full_name $port]] || [get_full_name $port] in {test_mode rst_n hresetn}} continue
   set port
@@ -122,7 +122,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts.skew_tree.txt
 
 # TIMING REPAIR
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect

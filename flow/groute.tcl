@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # TIMING REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_connect

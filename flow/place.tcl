@@ -59,7 +59,7 @@ estimate_parasitics -placement
 repair_design
 
 # TIMING REPAIR
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -85,4 +85,4 @@ request queues, issue registers and output queues are in the selector figure.
 
 The placed figure is larger (see the first placement record): 9,254 tap cells and about
 20,000 repair buffers and inverters come on top, so the placed design holds 96,597
-instances against the customer's estimate of 82,000. Nothing was padded or cut.
+instances against the specification's estimate of 82,000. Nothing was padded or cut.

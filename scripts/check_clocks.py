@@ -63,11 +63,8 @@ def main():
         check(f"RAM clock spread at {corner}", rams["skew"] <= args.max_skew_ps,
               f"{rams['skew']:.1f} ps over {rams['sinks']} RAMs, mean {rams['mean']:.1f} ps")
         least, most = args.ram_lead_ps
-        if corner == "fast":
-            check("RAM lead at fast", least <= leads[corner] <= most,
-                  f"{leads[corner]:.1f} ps ahead of their drivers (between {least:.0f} and {most:.0f})")
-        else:
-            check("RAM lead at slow", leads[corner] >= 0.0, f"{leads[corner]:.1f} ps ahead of their drivers")
+        check(f"RAM lead at {corner}", least <= leads[corner] <= most,
+              f"{leads[corner]:.1f} ps ahead of their drivers (between {least:.0f} and {most:.0f})")
 
     print(f"{'FAIL' if failed else 'PASS'}: {failed} checks failed")
     return 1 if failed else 0

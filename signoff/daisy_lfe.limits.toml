@@ -91,3 +91,22 @@ max = 6
 [[goal]]
 figure = "bench_fill_latency_cycles"       # FIGURE fill_latency_cycles, partition result to fill written in every cache
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: 58% starting utilization of the frozen RTL's synthesized cells and
+# the 24 RAMs, height 1.5 times the width.
+
+[[goal]]
+figure = "die_width_um"
+min = 207.10
+max = 207.19
+
+[[goal]]
+figure = "die_height_um"
+min = 310.72
+max = 310.82
+
+[[goal]]
+figure = "die_area_um2"
+min = 64360
+max = 64390

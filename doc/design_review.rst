@@ -177,8 +177,9 @@ that covers it.
        LINK_READY never rises.
      - high
      - The view is stretched 8 cycles.
-     - message model only (the simulator has no metastability), and
-       ``+test=resets`` for the pulse itself
+     - ``+test=resets``: LINK_READY after one-cycle ``hresetn`` pulses at
+       eight phases, held to the earliest edge that the 8-cycle view allows,
+       and the message model for the late-resolving synchronizer
    * - MC5
      - Message model: two ``hresetn`` pulses about four hclk cycles apart.
        The stale view of the first sets LINK_READY while the clk side

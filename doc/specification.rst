@@ -895,6 +895,14 @@ fail by a counterexample, and each counterexample is a directed case in
   ``hclk``. With 4 the flag can be shorter than two ``hclk`` periods and be
   missed. LINK_READY then never rises and the first access after ``hresetn``
   hangs (CE4).
+- The hclk side sends its reset to the clk side from a flop that takes the
+  inverted ``hresetn`` at every ``hclk`` edge. The view runs out at the tenth
+  ``clk`` edge after the first ``hclk`` edge that samples ``hresetn`` high, at
+  the earliest, and LINK_READY cannot be set before the third ``hclk`` edge
+  after that (two synchronizer flops, then LINK_READY). The simulator has no
+  metastability and never misses a short view, so ``+test=resets`` holds
+  LINK_READY to this bound instead, after one-cycle ``hresetn`` pulses at
+  eight phases.
 - After ``hresetn`` the hclk side waits two settle cycles, then for the view
   high, then low, and only then sets LINK_READY. Without the settle cycles, two
   ``hresetn`` pulses about four cycles apart let a stale view set LINK_READY

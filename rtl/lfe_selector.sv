@@ -419,9 +419,21 @@ module lfe_selector #(
   end
 
   // CHECKS
+  // The flops hold their power-up values until the reset synchronizer has passed rst_n, so
+  // the checks start once reset has been seen high and then low.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A lookup at E3 writes the slot at each write pointer, so both must be free.
-  a_request_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) e2_valid_q |-> request_free_q != 2'd0);
-  a_output_room : assert property (@(posedge clk) disable iff (reset !== 1'b0) e2_valid_q |-> output_count_q != 3'(OUTPUT_DEPTH));
-  a_write_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0) write_now_q == cache_write);
+  a_request_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) e2_valid_q |-> request_free_q != 2'd0);
+  a_output_room : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) e2_valid_q |-> output_count_q != 3'(OUTPUT_DEPTH));
+  a_write_slot : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) write_now_q == cache_write);
+`endif
 
 endmodule

@@ -1762,6 +1762,58 @@ module daisy_lfe_tb;
     if (epoch != 0 || staged) fail($sformatf("after rst_n with no commit, EPOCH %0d staged %0d", epoch, staged));
   endtask
 
+  // a one-cycle hresetn pulse k + 1 clk cycles on, returning at the falling hclk edge that ends it
+  task automatic pulse_hresetn_at_phase(input int k);
+    repeat (k + 1) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // An edge at the same instant as the given time still samples the old values, so only
+  // later edges count.
+  task automatic edge_after(input bit on_hclk, input int count, input realtime after, output realtime at);
+    int edges;
+    edges = 0;
+    while (edges < count) begin
+      if (on_hclk) @(posedge hclk);
+      else @(posedge clk);
+      if ($realtime > after) edges++;
+    end
+    at = $realtime;
+  endtask
+
+  // The view of hresetn that the clk side sends back runs out at the tenth clk edge after
+  // the first hclk edge that samples hresetn high, at the earliest, and LINK_READY can follow
+  // at the third hclk edge after that.
+  task automatic time_link_ready(output realtime earliest);
+    realtime released;
+    realtime view_end;
+    @(posedge hclk);
+    released = $realtime;
+    edge_after(1'b0, 10, released, view_end);
+    edge_after(1'b1, 3, view_end, earliest);
+  endtask
+
+  // STATUS in every cycle from the first edge that samples hresetn high, giving the edge that
+  // sampled the first read with LINK_READY
+  task automatic poll_link_ready(output realtime first_ready);
+    logic [31:0] data;
+    int status;
+    int waits;
+    realtime sampled;
+    first_ready = -1.0;
+    for (int i = 0; i < 18 && first_ready < 0.0; i++) begin
+      sampled = $realtime + HCLK_HALF_NS;
+      ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+      if (status != AHB_OKAY || waits != 0) begin
+        fail($sformatf("STATUS read after hresetn: %s with %0d wait states", status_name(status), waits));
+      end
+      if (data[STATUS_LINK_READY]) first_ready = sampled;
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     int status;
@@ -1773,6 +1825,8 @@ module daisy_lfe_tb;
     longint expected_count;
     int ended_okay;
     bit read_started;
+    realtime ready_earliest;
+    realtime ready_seen;
 
     // POWER-UP: keys offered from the start, none may be taken before a commit
     traffic_rows.delete();
@@ -2106,11 +2160,7 @@ module daisy_lfe_tb;
     for (int s = 0; s < N; s++) void'(offer(s, pool_row(s % P, 44), EXPECT_ANY, cycle + 1 + s));
     wait_quiet();
     for (int k = 0; k < 8; k++) begin
-      repeat (k + 1) @(negedge clk);
-      @(negedge hclk);
-      hresetn = 1'b0;
-      @(negedge hclk);
-      hresetn = 1'b1;
+      pulse_hresetn_at_phase(k);
       if (k % 2 == 1) begin
         ahb_transfer(1'b1, REG_COMMIT, 32'h1, 3'b010, HTRANS_NONSEQ, data, status, waits);
         if (status != AHB_OKAY) begin
@@ -2127,6 +2177,24 @@ module daisy_lfe_tb;
       if (k % 2 == 1) begin
         settle_epoch(expected_epoch + 1, 200);
         wait_sweep_done();
+      end
+    end
+
+    // LINK_READY AFTER ONE-CYCLE HRESETN PULSES AT EIGHT PHASES
+    // A STATUS read shows LINK_READY as an earlier edge set it, so the first read that shows
+    // it must be sampled after the earliest edge, and within 16 cycles of the release.
+    for (int k = 0; k < 8; k++) begin
+      pulse_hresetn_at_phase(k);
+      fork
+        time_link_ready(ready_earliest);
+        poll_link_ready(ready_seen);
+      join
+      if (ready_seen < 0.0) begin
+        fail($sformatf("resets: LINK_READY not set within 16 hclk cycles of hresetn, round %0d", k));
+      end
+      else if (ready_seen <= ready_earliest) begin
+        fail($sformatf("resets: STATUS sampled at %0.3f ns shows LINK_READY set before %0.3f ns, round %0d",
+                       ready_seen, ready_earliest, k));
       end
     end
   endtask

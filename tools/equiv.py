@@ -1,12 +1,32 @@
 #!/usr/bin/env python3
 
 import argparse
+import contextlib
+import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 from pathlib import Path
+
+# EXITS
+# The checker's own codes, which the job passes on. Only 0 is a proof.
+OUTCOMES = {0: "EQUAL", 1: "NOT EQUAL", 2: "NO ANSWER", 3: "REFUSED", 4: "REFUSED", 5: "ERROR"}
+VERDICTS = {0: "EQUIVALENT", 1: "NOT-EQUIVALENT"}
+ERROR = 5
+GRACE_S = 60
+
+
+def finish(code, detail):
+    print(f"equiv: {OUTCOMES[code]} (exit {code}): {detail}")
+    return code
+
+
+def fail(detail):
+    sys.exit(finish(ERROR, detail))
 
 
 def libraries(platform, corner):
@@ -23,17 +43,17 @@ def without_outputs(source, target, top, ports):
     text = Path(source).read_text()
     header = re.search(rf"module\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit(f"equiv: no module {top} in {source}")
+        fail(f"no module {top} in {source}")
     names = [n.strip() for n in header.group(1).split(",")]
     kept = [n for n in names if n not in ports]
     if len(kept) != len(names) - len(ports):
-        sys.exit(f"equiv: {source} lacks some of the ports {' '.join(ports)}")
+        fail(f"{source} lacks some of the ports {' '.join(ports)}")
     text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
     for port in ports:
         text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^]]+\]\s*)?){re.escape(port)};",
                               rf"\1wire\2{port};", text, count=1, flags=re.M)
         if count != 1:
-            sys.exit(f"equiv: no output declaration of {port} in {source}")
+            fail(f"no output declaration of {port} in {source}")
     Path(target).write_text(text)
 
 
@@ -62,6 +82,7 @@ def main():
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("rtl", nargs="+")
+    parser.error = fail
     args = parser.parse_args()
 
     # Real paths throughout: the checker refuses a path through a symbolic link, and
@@ -75,7 +96,7 @@ def main():
     stages = Path(os.path.realpath(args.stages))
     for needed in (netlist, stages / "hints.lec"):
         if not needed.exists():
-            sys.exit(f"equiv: {needed} is missing")
+            fail(f"{needed} is missing")
 
     # REFERENCE
     cells = Path(args.platform) / "lib" / "NLDM"
@@ -91,7 +112,7 @@ def main():
     ]
     with open(run / "reference.log", "w") as log:
         if subprocess.run(reference, stdout=log, stderr=subprocess.STDOUT).returncode:
-            sys.exit(f"equiv: the reference could not be written, see {run / 'reference.log'}")
+            fail(f"the reference could not be written, see {run / 'reference.log'}")
 
     # NETLIST AND HINTS
     without_outputs(netlist, inputs / "netlist.v", args.top, args.remove_outputs)
@@ -100,6 +121,8 @@ def main():
     # JOB
     # The reference holds x (an out-of-range read of the shadow boundaries), so an x of
     # the reference may take any value, which needs free registers and a named reset.
+    # The search is kept to moved registers, because the full one spent the whole budget
+    # on planted faults and never reported the difference.
     def levels(pairs):
         return "{" + ", ".join(p.replace("=", ": ") for p in pairs) + "}"
 
@@ -117,6 +140,7 @@ def main():
         f"clock: {quoted(args.clocks)}",
         "control_rule: off",
         "hints: ['in/stages']",
+        "search: moved",
         f"budget_wall_s: {args.budget}",
         f"threads: {args.threads}",
         "report_json: report.json",
@@ -129,15 +153,47 @@ def main():
     (run / "job.yaml").write_text("\n".join(job) + "\n")
 
     # CHECK
-    # Only exit 0 is a proof: 1 is a difference, 2 no answer in the budget, the rest a
-    # refused input or job.
-    result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=run, capture_output=True, text=True)
-    (run / "eqcheck.out").write_text(result.stdout + result.stderr)
-    verdict = [line for line in (result.stdout + result.stderr).splitlines() if "Verdict:" in line]
-    print(f"equiv: {netlist.name} against the RTL, exit {result.returncode}")
-    print(verdict[-1].split("] ", 3)[-1] if verdict else "equiv: no verdict, see " + str(run / "eqcheck.out"))
-    return result.returncode
+    # Exits 0 and 1 count only beside the matching verdict in the report, so that a crash
+    # is never taken for a proof or a difference. A checker still running a minute past its
+    # budget is stopped and gives no answer, and its helper processes go with it.
+    started = time.monotonic()
+    with open(run / "eqcheck.out", "w") as out:
+        checker = subprocess.Popen(["eqcheck", "--config", "job.yaml"], cwd=run, stdout=out,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = checker.wait(timeout=args.budget + GRACE_S)
+        except subprocess.TimeoutExpired:
+            code = None
+        finally:
+            with contextlib.suppress(ProcessLookupError):
+                os.killpg(checker.pid, signal.SIGKILL)
+            checker.wait()
+    seconds = round(time.monotonic() - started)
+
+    # VERDICT
+    lines = [line for line in (run / "eqcheck.out").read_text().splitlines() if "Verdict:" in line]
+    report = json.loads((run / "report.json").read_text()) if (run / "report.json").exists() else {}
+    why = report.get("why", "").split(";")[0] or f"see {run / 'eqcheck.out'}"
+    spent = f"after {seconds} s of {args.budget}"
+    print(f"equiv: {netlist.name} against the RTL, checker " + ("stopped" if code is None else f"exit {code}"))
+    if lines:
+        print(lines[-1].split("] ", 3)[-1])
+    if code is None:
+        return finish(2, f"the checker was stopped {GRACE_S} s past its budget, {spent}, with no verdict")
+    if code < 0:
+        return finish(ERROR, f"the checker ended on signal {-code} {spent}, with no verdict")
+    if code not in OUTCOMES:
+        return finish(ERROR, f"the checker ended with exit {code} {spent}, which it does not define")
+    if code in VERDICTS and report.get("verdict") != VERDICTS[code]:
+        return finish(ERROR, f"the checker's exit {code} and its verdict {report.get('verdict')} disagree")
+    if code == 0:
+        return finish(0, f"proved {spent}")
+    return finish(code, f"{why}, {spent}")
 
 
+# Python ends an uncaught error with exit 1, which is the checker's code for a difference.
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        sys.exit(finish(ERROR, f"the job failed: {error!r}"))

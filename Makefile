@@ -314,11 +314,12 @@ hold-census: $(RESULTS_DIR)/placed.odb
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_BUDGET := 300
 
+EQUIV_ARGS = --top $(DESIGN_NAME) --stages $(SYNTH_DIR)/stages --platform $(PLATFORM_DIR) --macros $(MACROS) \
+  --clocks clk hclk --resets rst_n=0 hresetn=0 --constants scan_en=0 test_mode=0 --remove-outputs scan_out \
+  --budget $(EQUIV_BUDGET) --threads $(THREADS) $(RTL_FILES)
+
 equiv: $(RESULTS_DIR)/placed.odb
-	$(EQUIV) --top $(DESIGN_NAME) --netlist $(RESULTS_DIR)/$(LAST_STAGE).v --stages $(SYNTH_DIR)/stages \
-	  --run $(EQUIV_DIR) --platform $(PLATFORM_DIR) --macros $(MACROS) --clocks clk hclk \
-	  --resets rst_n=0 hresetn=0 --constants scan_en=0 test_mode=0 --remove-outputs scan_out \
-	  --budget $(EQUIV_BUDGET) --threads $(THREADS) $(RTL_FILES)
+	$(EQUIV) --netlist $(RESULTS_DIR)/$(LAST_STAGE).v --run $(EQUIV_DIR) $(EQUIV_ARGS)
 
 early: $(RESULTS_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
@@ -392,4 +393,5 @@ clean:
 FORCE:
 
 include scripts/scan.mk
+include scripts/equiv_planted.mk
 include formal/model.mk

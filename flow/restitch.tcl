@@ -60,14 +60,15 @@ foreach bterm [$block getBTerms] {
     error "restitch: chain $chain has no flops"
   }
 
-  # The chain ends on the port's own output buffer, or on the port. Buffers between
-  # the last flop and that one may also drive the flop's other loads, so they stay, and
-  # those that served the chain alone are dropped once it has moved.
+  # The chain ends on the port's own output buffer, or on the port. Placement may have
+  # sized that buffer to a hold-delay cell. Buffers between the last flop and that one
+  # may also drive the flop's other loads, so they stay, and those that served the
+  # chain alone are dropped once it has moved.
   set port_net [$out_bterm getNet]
   set exit_pin ""
   set port_driver [$port_net getFirstOutput]
   if {$port_driver ne "NULL" && [llength [$port_net getITerms]] == 1
-      && [regexp {^BUF} [[[$port_driver getInst] getMaster] getName]]} {
+      && [regexp {^(BUF|HB)} [[[$port_driver getInst] getMaster] getName]]} {
     set exit_pin [[$port_driver getInst] findITerm A]
   }
 

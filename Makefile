@@ -369,6 +369,61 @@ check-handoff:
 	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
 	  --supply-layer M9 --sdc $(foreach mode,func shift,constraints/$(DESIGN_NAME)_$(mode).sdc)
 
+# ECO REVISION
+# The second stepping runs clk at 892.9 ps. A round times the database before it on that
+# database's sign-off parasitics, moves the cells of the failing paths one threshold
+# faster and writes its own database. Thresholds share a footprint, so no cell moves and
+# no wire changes. Round 1 starts from the routed base; a later round is given the
+# round before it and that round's sign-off parasitics.
+ECO_PERIOD_PS := 892.9
+ECO_ROUND ?= 1
+ECO_FROM ?= $(RESULTS_DIR)/final.odb
+ECO_FROM_DEF ?= $(RESULTS_DIR)/final.def
+ECO_SPEF ?= build/signoff/$(DESIGN_NAME)/parasitics
+ECO_BUILD := $(dir $(BUILD))eco
+ECO_DIR := $(ECO_BUILD)/round$(ECO_ROUND)
+ECO_RESULTS := $(ECO_BUILD)/results
+# Cells on a fast-corner hold path with less slack than this are left as they are.
+ECO_HOLD_KEEP := 10
+MAX_TOUCHED_PCT := 6
+
+.PHONY: eco check-eco
+eco: $(ECO_RESULTS)/final.gds
+$(ECO_DIR)/edits.tsv: $(ECO_FROM) flow/explore_timing.tcl scripts/eco_choose.py
+	@mkdir -p $(ECO_DIR)/timing
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) EXPLORE_DEF=$(ECO_FROM_DEF) EXPLORE_SPEF_DIR=$(ECO_SPEF) \
+	  EXPLORE_OUT=$(ECO_DIR)/timing EXPLORE_CHECK=setup EXPLORE_CORNER=slow EXPLORE_SLACK_PS=0 \
+	  $(PIN) openroad -no_init -exit flow/explore_timing.tcl > $(ECO_DIR)/setup.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/setup.log; exit 1; }
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) EXPLORE_DEF=$(ECO_FROM_DEF) EXPLORE_SPEF_DIR=$(ECO_SPEF) \
+	  EXPLORE_OUT=$(ECO_DIR)/timing EXPLORE_CHECK=hold EXPLORE_CORNER=fast EXPLORE_SLACK_PS=$(ECO_HOLD_KEEP) \
+	  $(PIN) openroad -no_init -exit flow/explore_timing.tcl > $(ECO_DIR)/hold.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/hold.log; exit 1; }
+	python3 scripts/eco_choose.py --setup $(ECO_DIR)/timing/setup_SS_$(ECO_PERIOD_PS).endpoints.tsv \
+	  --hold $(ECO_DIR)/timing/hold_FF_$(ECO_PERIOD_PS).endpoints.tsv --def $(ECO_FROM_DEF) \
+	  --base-def $(RESULTS_DIR)/final.def --hold-keep-ps $(ECO_HOLD_KEEP) --max-touched-pct $(MAX_TOUCHED_PCT) \
+	  --max-slvt-pct $(MAX_SLVT_PCT) --out $@
+
+$(ECO_RESULTS)/final.gds: $(ECO_DIR)/edits.tsv flow/eco_round.tcl flow/gds.py
+	@mkdir -p $(ECO_RESULTS)
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_FROM=$(abspath $(ECO_FROM)) ECO_EDITS=$(abspath $(ECO_DIR)/edits.tsv) \
+	  RESULTS_DIR=$(abspath $(ECO_DIR)/results) REPORTS_DIR=$(abspath $(ECO_DIR)/reports) \
+	  $(PNR) flow/eco_round.tcl > $(ECO_DIR)/round.log 2>&1 || { tail -20 $(ECO_DIR)/round.log; exit 1; }
+	@grep -h "^eco:" $(ECO_DIR)/round.log
+	@cat $(ECO_DIR)/reports/final.figures.txt
+	$(PIN) python3 flow/gds.py --def $(ECO_DIR)/results/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --blackbox $(MACROS) --out $(ECO_DIR)/results/final.gds
+	cp $(addprefix $(ECO_DIR)/results/final.,odb def v) $(ECO_RESULTS)/
+	cp $(ECO_DIR)/results/final.gds $@
+
+# What the frozen comparison of sign-off leaves out: the instances touched over all
+# rounds against the specification's cap, the RAMs and the power grid.
+check-eco:
+	python3 scripts/check_eco.py --base $(RESULTS_DIR)/final.def --eco $(ECO_RESULTS)/final.def \
+	  --max-touched-pct $(MAX_TOUCHED_PCT)
+	python3 scripts/check_vt.py $(ECO_RESULTS)/final.def --max-slvt-pct $(MAX_SLVT_PCT) --physical $(PHYSICAL_CELLS)
+	$(EQUIV) --netlist $(ECO_RESULTS)/final.v --run $(ECO_BUILD)/equiv $(EQUIV_ARGS)
+
 # SIGN-OFF
 # The whole sign-off on the routed design, then the project's own checks. Every step runs
 # and the target fails when any of them failed. SIGNOFF_ARGS=--record renews the

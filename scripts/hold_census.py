@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Tables of the hold buffers of a layout by class of path, mode, binding corner and stage."""
 import argparse
 import collections
 import re

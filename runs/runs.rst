@@ -158,6 +158,77 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 42,185
      - r07-clean-signoff.rst
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r07
+   * - x1
+     - 3e8ff31
+     - global route, timer reading as sign-off, delay cells, input lead 20 ps
+     - +8.4 (flow)
+     - 0
+     - +5.8 (flow)
+     - 0 edges
+     - not run
+     - 40,535
+     - r08-hold-and-timer.rst
+   * - x2
+     - 3e8ff31
+     - GDS, as x1 with input lead 0
+     - +0.6 (flow); -20.4 at 892.9 ps
+     - 0; -1,386 at 892.9 ps
+     - +8.7 (flow)
+     - 0 edges
+     - 0
+     - 40,308
+     - r08-hold-and-timer.rst
+   * - x3
+     - 3e8ff31
+     - GDS, as x2 with a setup margin of 25 ps
+     - +31.1 (flow); +2.0 at 892.9 ps
+     - 0
+     - +0.1 (flow)
+     - 0 edges
+     - 0
+     - 40,393
+     - r08-hold-and-timer.rst
+   * - x4, r08
+     - 3e8ff31
+     - GDS, as x2 with a setup margin of 33 ps (b34c825)
+     - +23.1 (flow); +7.0 at 892.9 ps
+     - 0
+     - +8.0 (flow)
+     - 0 edges
+     - 0
+     - 40,520
+     - r08-hold-and-timer.rst
+   * - x5
+     - 3e8ff31
+     - global route, as x4 with the RAM clocks asked 30 ps early
+     - -5.3 (flow)
+     - -88 (flow)
+     - -4.5 (flow)
+     - 0 edges
+     - not run
+     - 40,676
+     - r08-hold-and-timer.rst
+   * - r09
+     - 3e8ff31
+     - ``make signoff`` from a clean checkout of bc8a370: flow to GDS, SIGNOFF PASS
+     - +31.3 (sign-off), +28.6 (flow)
+     - 0 (sign-off)
+     - +7.2 (sign-off), +7.3 (flow)
+     - 0 edges
+     - 0
+     - 40,469
+     - r09-closure-signoff.rst
+   * - r10
+     - 3e8ff31
+     - ECO round 1 at 892.9 ps on r09: no edit; a trial round at 870 ps
+     - +6.8 at 892.9 ps (OpenSTA, sign-off SPEF)
+     - 0
+     - +7.2 (r09)
+     - 0 edges
+     - 0
+     - 40,469
+     - r10-eco-headroom.rst
+
+``signoff.csv`` holds the figures that the sign-off command recorded in r09
 (``make signoff SIGNOFF_ARGS=--record``), as it wrote them. Later sign-off runs are
 held to within 2% of them.

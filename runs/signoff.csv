@@ -2,16 +2,16 @@ name,figure,value
 daisy_lfe,bench_fill_latency_cycles,4
 daisy_lfe,bench_lookups_per_cycle,7.55
 daisy_lfe,bench_request_latency_cycles,5
-daisy_lfe,cell_area_um2,16904
+daisy_lfe,cell_area_um2,14917.7
 daisy_lfe,core_area_um2,63260.1
 daisy_lfe,die_area_um2,64374.1
 daisy_lfe,excepted_endpoints,1984
 daisy_lfe,exceptions,10
-daisy_lfe,hold_slack_ns,0.006156
+daisy_lfe,hold_slack_ns,0.007211
 daisy_lfe,max_delays_ns,10.9259
 daisy_lfe,period_ns,0.9259
-daisy_lfe,power_mw,237.419
-daisy_lfe,setup_slack_ns,0.032087
+daisy_lfe,power_mw,229.03
+daisy_lfe,setup_slack_ns,0.031344
 daisy_lfe,synth_cells,71471
 daisy_lfe,timed_endpoints,92420
-daisy_lfe,wire_length_um,1.38945e+06
+daisy_lfe,wire_length_um,1.33531e+06

@@ -10,26 +10,40 @@ block programs the boundaries, commits table epochs and reads the counters. The 
 flat in ASAP7, at 1.08 GHz for the base revision and 1.12 GHz for the second stepping by
 timing ECO on the routed base.
 
-<img src="runs/images/final.png" width="240" alt="routed daisy_lfe">
+<img src="runs/images/final_units.png" width="480" alt="routed daisy_lfe, cells coloured by unit">
 
-The picture is the routed design of runs r05 and r07 (the same layout): three back-to-back macro column pairs with
-their pins facing the channels, the mid channel with the arbiters, crossbar, return path
-and fill unit, the west ingress band, and the partition ports in the middle of the east
-edge.
+The picture shows the routed base (run r09) with every cell coloured by the unit that it
+belongs to. The dark boxes are the 24 RAMs, a tag RAM (TAG) and a result RAM (RES) for
+each selector, and their darker edge is the pin edge, so each back-to-back pair faces
+the channels on both sides. The logic of each selector (green) fills the channels
+beside its RAMs, and its ingress registers (blue) stand in the fences along the west
+edge. The arbiters, the request crossbar, the fill unit and the return path share the
+outlined mid channel, and the crossbar and the return path run east to the partition
+ports. The bars outside the die are the ports, numbered by port: ingress on the west,
+partitions on the east, results on the north, and the AHB port on the south between
+the scan and clock pins. Synthesized gates and the buffers that the flow added carry no
+unit in their names, so they take the colour of the unit that they drive. The clock
+tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
-The base revision at 925.9 ps is **signed off**: `make signoff` from a clean
-checkout of commit 5c9eca3 rebuilt the design to GDS and gave SIGNOFF PASS (28
-checks, both modes, SS, TT and FF), and every project check passed (run r07). The
-flow's own timer still reads the routed design 21.4 ps short in setup and 1.1 ps
-in hold, which stand in signoff/pending as its figures. Sign-off reads +32.1 ps and
-+6.2 ps on the same layout, and the router's timer is about 49 ps more pessimistic
-than OpenSTA on the worst path (see `tools/README.rst`). The ECO revision at
-892.9 ps has not been started. The RTL is frozen at commit 3e8ff31 (synthesis
-settings 8f6d160), and the outline below follows from its measured synthesis. The
-figures come from those commits and the runs named in the last column (records in
-`runs/`).
+The base revision at 925.9 ps is **signed off**: `make signoff` from a clean checkout
+of commit bc8a370 rebuilt the design to GDS and gave SIGNOFF PASS (28 checks, both
+modes, SS, TT and FF), and every project check passed (run r09). Nothing stands in
+signoff/pending. The flow's timer now reads paths as sign-off does (run r08), and the
+routed design holds 6,512 hold buffers where r07 held 22,456.
+
+The ECO revision at 892.9 ps is **not signed off**. Its sign-off configuration
+(`signoff/daisy_lfe_eco.toml`) and its round (`make eco`, `make check-eco`) are in
+place. The base is built with the 33 ps between the two clocks in hand, and on the
+sign-off parasitics it meets 892.9 ps by 6.8 ps with no failing endpoint, so round 1
+chose no edit (run r10). The ECO configuration has not yet been run in full, and the
+hand-off views of both revisions and release 1.0 are still to come.
+
+The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
+touch simulation-only checks, and synthesis gives the same netlist byte for byte. The
+outline follows from its measured synthesis and is now part of the locked limits. The
+figures below come from the runs named in the last column (records in `runs/`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,51 +51,53 @@ figures come from those commits and the runs named in the last column (records i
 | key to partition request, no contention | at most 6 cycles | 5 | bench `+test=latency` |
 | partition result to fill in every cache | at most 5 cycles | 4 | bench `+test=latency` |
 | retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | bench `+test=one_partition` |
-| core clock, base | 925.9 ps, SS, 5% OCV | setup WNS +32.1 ps (sign-off); the flow's own timer reads -21.4 ps | r06, r07 |
-| hold | no violation, FF | WNS +6.2 ps (sign-off); the flow's own timer reads -1.1 ps | r06, r07 |
-| shift mode | 10 ns | setup +3,878 ps, hold +6.2 ps | r06 |
-| core clock, ECO | 892.9 ps | not run | |
-| port register skew | 5% of the period about the mean | 26.2 ps of 46.3 ps at SS | r06 |
-| instances | about 82,000 (estimate) | 71,495 synthesized; 116,816 routed (no taps or fill), 22,456 of them hold buffers | r01, r05 |
-| SRAM macros | 24 | 24 | r05 |
-| SLVT share | at most 35% | 12.2% routed | r05, `make check-vt` |
-| outline | rectangle, height 1.5 x width, 58% start, fixed at RTL freeze | 207.144 x 310.770 um, 64,374 um2, 57.97% | r06 |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9, 0 router violations | r06 |
-| static IR drop | 3% per rail | 1.27% VDD, 1.27% VSS, from the block's pins (estimate: RAM power from the specification) | r06 |
-| power | 150 to 250 mW (plan's estimate) | 237.4 mW at TT on the workload, 170.2 mW of it in the RAMs (estimate) | r06 |
-| DRC, LVS | no class beyond a stock block's | 0 beyond a stock block's classes; LVS clean (RAMs as black boxes) | r06, r07 |
-| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r07 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | signoff mutants |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | signoff coverage |
+| core clock, base | 925.9 ps, SS, 5% OCV | setup WNS +31.3 ps (sign-off); the flow's timer reads +28.6 ps | r09 |
+| hold | no violation, FF | WNS +7.2 ps (sign-off); the flow's timer reads +7.3 ps | r09 |
+| shift mode | 10 ns | setup +3,853 ps, hold +7.2 ps | r09 |
+| core clock, ECO | 892.9 ps | +6.8 ps, 0 failing endpoints on the base (OpenSTA on the sign-off parasitics); not signed off | r10 |
+| port register skew | 5% of the period about the mean | 26.3 ps of 46.3 ps at SS | r09 |
+| instances | about 82,000 (estimate) | 71,495 synthesized; 97,122 routed (no taps or fill), 6,512 of them hold buffers | r01, r08 |
+| SRAM macros | 24 | 24 | r09 |
+| SLVT share | at most 35% | 9.3% routed | r09, `make check-vt` |
+| outline | goals of the locked limits: 207.10 to 207.19 x 310.72 to 310.82 um, 64,360 to 64,390 um2 | 207.144 x 310.770 um, 64,374.1 um2 | r09 |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9, 0 router violations | r09 |
+| static IR drop | 3% per rail | 1.30% (9.1 mV) from the block's pins (estimate: RAM power from the specification) | r09 |
+| power | 150 to 250 mW (plan's estimate) | 229.0 mW at TT on the workload, 170.1 mW of it in the RAMs (estimate) | r09 |
+| DRC, LVS | no class beyond a stock block's | 0 beyond a stock block's classes; LVS clean (RAMs as black boxes) | r09 |
+| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r09 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | r09 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | r09 |
 
-What is open stands in [signoff/pending](signoff/pending) with its figure. CI proves the
-routed netlist equal to the RTL.
+CI proves the routed netlist equal to the RTL, and `make equiv-planted` shows the same
+job rejecting a copy with one inverted gate.
 
 ## Known weaknesses
 
-- The selector's assertion that its local copy of the cache write slot equals the fill
-  unit's can fire at time 0 when the RTL starts from a random state, before the reset
-  synchronizer has acted. Runs that start from reset values are not affected.
-- Two mutants survive that only a late-resolving synchronizer shows: the acknowledge
-  toggles cleared at the eleventh instead of the fourth clk edge after `rst_n`, and a
-  shorter clk-side view of `hresetn`. The message model covers both (CE2, CE4); the
-  simulator has no metastability. A third survivor inverts a toggle inside a
-  synchronizer and changes nothing.
-- The setup margin at sign-off is thin (+32.1 ps, 3.5% of the period) and sits on the
-  ingress input paths, whose registers are clocked up to 26 ps before the mean
-  arrival that their port budget counts from, and which pay the OCV derate on the
-  whole insertion delay. The ECO clock of 892.9 ps takes 33 ps
-  more, so these paths are where the ECO rounds start.
-- The flow's own timer is pessimistic against sign-off, so the repairs after routing
-  aim at margin that sign-off does not ask for. The routed design holds 22,456 hold
-  buffers (19% of its cells), and hold at the fast corner passes by only 6.2 ps.
-- The ingress fences trade placed slack for the port paths (r04, r05), and the routed
-  slack moves by tens of ps with small changes of the clock-tree leads.
+- Mutant 9 survives: the acknowledge toggles cleared at the same clk edge as the end of
+  the clk side's reset view instead of eight edges earlier. Without metastability, and
+  with one cycle of late resolution, the hclk side sees no difference at any port; only a
+  skew of two edges, which the crossing model excludes, would show it. Mutant 14 inverts
+  the commit acknowledge toggle in its first synchronizer stage, which the receiving side
+  compares with itself one edge later, so no output can change.
+- The simulator has no metastability. A model of the synchronizer that resolves a change
+  one cycle late at random was tried outside the project: sign-off's design check refuses
+  plusargs and `ifdef SYNTHESIS` in the RTL, and sign-off's mutants read the RTL as
+  synthesis does, so it could not serve there. With it the reset test's bound of four
+  hclk reads for CLK_IN_RESET (interface specification) was one cycle short in 14 of 30
+  seeds, so that bound holds only without metastability. The model is not committed.
+- The ingress input paths are the tightest of the design, since their registers take the
+  OCV derate on the whole clock insertion delay and their hold is bought with setup by
+  delay cells. At 892.9 ps the ECO cannot widen that window, and the base was built with
+  the 33 ps between the clocks in hand for that reason (r08).
+- Hold repair at global route adds most of the remaining hold buffers (4,089 of 6,512),
+  on scan inputs and register-to-register paths, and the scan chains still cross clock
+  leaves where a chain moves on. We have not checked how many of those buffers the routed
+  design still needs.
 - The hand-off views are built and read back by `make handoff check-handoff`, but the
   Liberty views have not been compared with flat timing of the block, and the timing
   model leaves out the clk to hclk bounds.
-- The r04 layout was not the RTL's logic: its scan reorder cut functional loads from a
-  buffer. The equivalence check caught it and r05 fixes it.
+- The equivalence job gives no answer, rather than a clean 'not equal', on a fault in a
+  register with no reset (tools/README.rst).
 
 ## Layout of the repository
 
@@ -112,13 +128,17 @@ make route            # clock tree, global and detailed routing, fill, GDS
 make check-slack      # the flow's figures of the last stage against signoff/pending
 make check-vt         # the SLVT share of the last stage
 make check-clocks     # clock skew, insertion delay and RAM lead of the last stage
+make hold-census      # the hold buffers by class of path, on the last sign-off's parasitics
 make scan-shift       # a pattern shifted through every scan chain in simulation
 make equiv            # the last netlist of the flow against the RTL
+make equiv-planted    # the same job must reject a copy with one inverted gate
 make xprop            # four-state reset check of the control outputs
 make model            # the Murphi models (outside CI)
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block
 make check-handoff    # the hand-off views read back and held to the RTL and the layout
 make signoff          # from the RTL to GDS, the whole sign-off, then every project check
+make eco              # one timing ECO round at 892.9 ps on the routed base (ECO_ROUND=N for later ones)
+make check-eco        # instances touched, RAMs, power grid, SLVT and equivalence of the ECO
 ```
 
 `.ci/run` is what CI runs on every landing.

@@ -385,6 +385,9 @@ ECO_DIR := $(ECO_BUILD)/round$(ECO_ROUND)
 ECO_RESULTS := $(ECO_BUILD)/results
 # Cells on a fast-corner hold path with less slack than this are left as they are.
 ECO_HOLD_KEEP := 10
+# A round takes on every endpoint under this setup slack, about 1% of the period, so that
+# the revision does not stand on paths that meet by a picosecond or two.
+ECO_SETUP_TARGET := 10
 MAX_TOUCHED_PCT := 6
 
 .PHONY: eco check-eco
@@ -392,7 +395,7 @@ eco: $(ECO_RESULTS)/final.gds
 $(ECO_DIR)/edits.tsv: $(ECO_FROM) flow/explore_timing.tcl scripts/eco_choose.py
 	@mkdir -p $(ECO_DIR)/timing
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) EXPLORE_DEF=$(ECO_FROM_DEF) EXPLORE_SPEF_DIR=$(ECO_SPEF) \
-	  EXPLORE_OUT=$(ECO_DIR)/timing EXPLORE_CHECK=setup EXPLORE_CORNER=slow EXPLORE_SLACK_PS=0 \
+	  EXPLORE_OUT=$(ECO_DIR)/timing EXPLORE_CHECK=setup EXPLORE_CORNER=slow EXPLORE_SLACK_PS=$(ECO_SETUP_TARGET) \
 	  $(PIN) openroad -no_init -exit flow/explore_timing.tcl > $(ECO_DIR)/setup.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/setup.log; exit 1; }
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) EXPLORE_DEF=$(ECO_FROM_DEF) EXPLORE_SPEF_DIR=$(ECO_SPEF) \
@@ -401,7 +404,8 @@ $(ECO_DIR)/edits.tsv: $(ECO_FROM) flow/explore_timing.tcl scripts/eco_choose.py
 	  || { tail -20 $(ECO_DIR)/hold.log; exit 1; }
 	python3 scripts/eco_choose.py --setup $(ECO_DIR)/timing/setup_SS_$(ECO_PERIOD_PS).endpoints.tsv \
 	  --hold $(ECO_DIR)/timing/hold_FF_$(ECO_PERIOD_PS).endpoints.tsv --def $(ECO_FROM_DEF) \
-	  --base-def $(RESULTS_DIR)/final.def --hold-keep-ps $(ECO_HOLD_KEEP) --max-touched-pct $(MAX_TOUCHED_PCT) \
+	  --base-def $(RESULTS_DIR)/final.def --setup-target-ps $(ECO_SETUP_TARGET) --hold-keep-ps $(ECO_HOLD_KEEP) \
+	  --max-touched-pct $(MAX_TOUCHED_PCT) \
 	  --max-slvt-pct $(MAX_SLVT_PCT) --out $@
 
 $(ECO_RESULTS)/final.gds: $(ECO_DIR)/edits.tsv flow/eco_round.tcl flow/gds.py

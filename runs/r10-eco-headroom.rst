@@ -66,6 +66,23 @@ ingress inputs, lie within 33 ps of failing. The 770 endpoints within 33 ps at t
 clock carry 5,287 instances on their paths, 91% of the ECO's cap of 5,827, so a round
 must choose its cells, not take whole paths, once the misses grow.
 
+On r07 the worst ingress path at 892.9 ps had 312.5 ps of budget less 27.8 ps of
+uncertainty. The clock took 72.4 ps of it: 24 ps because its register was clocked ahead
+of the mean (the input lead of then), and about 48 ps for the early and late derates on
+two insertion delays that share no path. Setup time took 34 ps and the data 158 ps, of
+which 29.5 ps was the port's drive, 21 ps a hold buffer, 28 ps the input buffer and 78 ps
+four gates of skid logic. Only the base can change the first part.
+
+The configuration fails as it should when given the base's constraints (a scratch copy
+with ``CLK_PERIOD_PS`` at 925.9)::
+
+   fail target/clk: 0.9259 ns (at most 0.8929), the shortest period of any mode, against the design's target_ns
+
+The locked entry for clk comes first, so it binds the period check, and the design's
+``target_ns`` of 0.8929 is what holds the SDC to 892.9 ps. The port budgets are shares
+of the SDC's own period and so follow it; no run has shown a budget below its share at
+892.9 ps failing.
+
 What the base now does for the ECO
 ----------------------------------
 
@@ -83,11 +100,46 @@ Round 1
 -------
 
 ``make eco`` ran round 1 on the routed base of bc8a370 with the parasitics of its
-sign-off run. No endpoint missed at 892.9 ps (WNS +6.8 ps), so ``scripts/eco_choose.py``
-chose no edit and ``flow/eco_round.tcl`` wrote the base's database again, the same DEF
-byte for byte. ``make check-eco`` passed: 0 of 97,146 instances touched, the 24 RAMs in
-place, the power grid unchanged, SLVT 9.3%. The ECO configuration has not yet been run
-in full on it, so the ECO revision is not signed off.
+sign-off run. No endpoint missed at 892.9 ps (WNS +6.8 ps). A round aimed at zero would
+have changed nothing, and the sign-off command refuses a [frozen] start that is the final
+layout itself, so a round takes on every endpoint under 10 ps, about 1% of the period
+(``ECO_SETUP_TARGET``, 60c4a03). Five endpoints lay under it, all selector boundary
+compares. ``scripts/eco_choose.py`` moved the 86 cells on their paths one threshold
+faster and left 33 that were SLVT already; ``flow/eco_round.tcl`` swapped them in place,
+with no cell moved and no wire changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - WNS at 892.9 ps, SS (OpenSTA)
+     - TNS
+     - hold WNS, FF
+     - instances touched (round, total)
+     - SLVT
+     - equivalence
+     - sign-off
+   * - base (r09)
+     - +6.8 ps
+     - 0
+     - +7.2 ps
+     - 0, 0
+     - 9.3%
+     - equal (r09)
+     - not run at 892.9 ps
+   * - 1
+     - +11.2 ps
+     - 0
+     - @ECOHOLD@
+     - 86, 86 (0.09% of 97,146)
+     - 9.3%
+     - equal, 30 s
+     - @ECOVERDICT@
+
+The round's WNS is OpenSTA on the base's sign-off SPEF, which the swaps leave valid since
+no wire changes. ``make check-eco`` passed: 86 of 97,146 instances touched, the 24 RAMs
+in place, the power grid unchanged, SLVT 9.3%, and the round's netlist proved equal to
+the RTL.
 
 To see that a round does its work, we ran one at 870.0 ps on the same base, in a folder
 of its own (a trial, not a target). There 53 endpoints missed by up to 16.1 ps (TNS

@@ -15,8 +15,9 @@ start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # CLOCKS
-# The second stepping runs clk at 1.12 GHz. The setup uncertainty stays at the base's
-# 27.8 ps, above 3% of the new period.
+# The second stepping runs clk at 1.12 GHz. The locked entry for clk comes first and binds
+# the period check, so the design's target_ns of 0.8929 is what holds the SDC to 892.9 ps.
+# The setup uncertainty stays at the base's 27.8 ps, above 3% of the new period.
 
 [[timing.clock]]
 name = ["clk"]

@@ -103,7 +103,6 @@ them.
 What this run does not cover
 ----------------------------
 
-- The ECO revision. Its first round gives back the base's database unchanged (r10), and
-  its sign-off configuration has not been run in full.
+- The ECO revision, which r10 and r11 cover.
 - The hand-off views were built and read back by this run on the r09 layout, but not yet
   compared with flat timing of the block.

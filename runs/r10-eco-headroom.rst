@@ -130,11 +130,11 @@ with no cell moved and no wire changed.
    * - 1
      - +11.2 ps
      - 0
-     - @ECOHOLD@
+     - +7.2 ps
      - 86, 86 (0.09% of 97,146)
      - 9.3%
      - equal, 30 s
-     - @ECOVERDICT@
+     - 29 checks pass; record has no row yet (r11)
 
 The round's WNS is OpenSTA on the base's sign-off SPEF, which the swaps leave valid since
 no wire changes. ``make check-eco`` passed: 86 of 97,146 instances touched, the 24 RAMs

@@ -220,14 +220,25 @@ and the uncertainties of the specification; hold is at the fast corner.
      - r09-closure-signoff.rst
    * - r10
      - 3e8ff31
-     - ECO round 1 at 892.9 ps on r09: no edit; a trial round at 870 ps
-     - +6.8 at 892.9 ps (OpenSTA, sign-off SPEF)
+     - ECO round 1 at 892.9 ps on r09: 86 threshold swaps; a trial round at 870 ps
+     - +6.8 before, +11.2 after, at 892.9 ps (OpenSTA, sign-off SPEF)
      - 0
      - +7.2 (r09)
      - 0 edges
      - 0
      - 40,469
      - r10-eco-headroom.rst
+
+   * - r11
+     - 3e8ff31
+     - full sign-off of ECO round 1 at 892.9 ps (60c4a03): 29 checks pass, record has no row yet
+     - +11.2 (sign-off, 892.9 ps)
+     - 0 (sign-off)
+     - +7.2 (sign-off)
+     - 0 edges
+     - 0
+     - 40,469
+     - r11-eco-signoff.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in r09
 (``make signoff SIGNOFF_ARGS=--record``), as it wrote them. Later sign-off runs are

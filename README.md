@@ -29,16 +29,20 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 The base revision at 925.9 ps is **signed off**: `make signoff` from a clean checkout
 of commit bc8a370 rebuilt the design to GDS and gave SIGNOFF PASS (28 checks, both
-modes, SS, TT and FF), and every project check passed (run r09). Nothing stands in
-signoff/pending. The flow's timer now reads paths as sign-off does (run r08), and the
-routed design holds 6,512 hold buffers where r07 held 22,456.
+modes, SS, TT and FF), and every project check passed (run r09). The flow's timer now
+reads paths as sign-off does (run r08), and the routed design holds 6,512 hold buffers
+where r07 held 22,456.
 
 The ECO revision at 892.9 ps is **not signed off**. Its sign-off configuration
 (`signoff/daisy_lfe_eco.toml`) and its round (`make eco`, `make check-eco`) are in
 place. The base is built with the 33 ps between the two clocks in hand, and on the
-sign-off parasitics it meets 892.9 ps by 6.8 ps with no failing endpoint, so round 1
-chose no edit (run r10). The ECO configuration has not yet been run in full, and the
-hand-off views of both revisions and release 1.0 are still to come.
+sign-off parasitics it meets 892.9 ps by 6.8 ps with no failing endpoint. Round 1 took
+on the five endpoints under 10 ps with 86 threshold swaps, 0.09% of the instances (run
+r10). Its first full sign-off passed every check, [frozen] included, with setup +11.2 ps
+and hold +7.2 ps at 892.9 ps, but failed `record`: runs/signoff.csv has no row for the
+ECO configuration until a run with `--record` writes one (run r11). That item stands in
+signoff/pending. `make signoff` does not yet run the ECO, and the hand-off views of both
+revisions and release 1.0 are still to come.
 
 The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
 touch simulation-only checks, and synthesis gives the same netlist byte for byte. The
@@ -54,7 +58,7 @@ figures below come from the runs named in the last column (records in `runs/`).
 | core clock, base | 925.9 ps, SS, 5% OCV | setup WNS +31.3 ps (sign-off); the flow's timer reads +28.6 ps | r09 |
 | hold | no violation, FF | WNS +7.2 ps (sign-off); the flow's timer reads +7.3 ps | r09 |
 | shift mode | 10 ns | setup +3,853 ps, hold +7.2 ps | r09 |
-| core clock, ECO | 892.9 ps | +6.8 ps, 0 failing endpoints on the base (OpenSTA on the sign-off parasitics); not signed off | r10 |
+| core clock, ECO | 892.9 ps | setup +11.2 ps, hold +7.2 ps after round 1 (86 swaps); all checks but `record` pass, not signed off | r10, r11 |
 | port register skew | 5% of the period about the mean | 26.3 ps of 46.3 ps at SS | r09 |
 | instances | about 82,000 (estimate) | 71,495 synthesized; 97,122 routed (no taps or fill), 6,512 of them hold buffers | r01, r08 |
 | SRAM macros | 24 | 24 | r09 |

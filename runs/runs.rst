@@ -239,7 +239,18 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 40,469
      - r11-eco-signoff.rst
+   * - r12
+     - 3e8ff31
+     - full sign-off of ECO round 1 with ``--record`` (f997dba): 29 checks pass, figures recorded
+     - +11.2 (sign-off, 892.9 ps)
+     - 0 (sign-off)
+     - +7.2 (sign-off)
+     - 0 edges
+     - 0
+     - 40,469
+     - r12-eco-record.rst
 
-``signoff.csv`` holds the figures that the sign-off command recorded in r09
-(``make signoff SIGNOFF_ARGS=--record``), as it wrote them. Later sign-off runs are
+``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
+those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO
+revision in r12. Later sign-off runs are
 held to within 2% of them.

@@ -324,51 +324,6 @@ equiv: $(RESULTS_DIR)/placed.odb
 early: $(RESULTS_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
 
-# HAND-OFF
-# Views of the routed block for the chip. Every corner's timing view takes a session of
-# its own, and the slow one also writes the SPEF, the netlist and the abstract.
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK := $(HANDOFF_DIR)/work
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_SDC := $(HANDOFF_WORK)/$(DESIGN_NAME)_views.sdc
-HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib) \
-  $(addprefix $(HANDOFF_DIR)/$(DESIGN_NAME),.spef .v .lef)
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
-  $(foreach mode,func shift,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
-
-.PHONY: handoff check-handoff
-handoff: $(HANDOFF_FILES)
-
-# The timing views are written without the ports' driving cells, because the timing model
-# would count a driving cell into every arc of its port.
-$(HANDOFF_SDC): $(FUNC_SDC)
-	@mkdir -p $(dir $@)
-	grep -v '^ *set_driving_cell' $< > $@
-
-# Scan is held off in the timing views, as in functional sign-off.
-$(HANDOFF_VIEWS) &: $(RESULTS_DIR)/final.odb $(HANDOFF_SDC) flow/common.tcl flow/handoff.tcl
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "handoff: $$corner"; \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) SDC_FILE=$(abspath $(HANDOFF_SDC)) SIGNOFF_MODE=func \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/$$corner.log; exit 1; }; \
-	done
-
-$(HANDOFF_DIR)/$(DESIGN_NAME).gds: $(RESULTS_DIR)/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-# Each view read back in a fresh session and held to the RTL's ports, the abstract to the
-# routed die and layers, and the timing views to their order of speed.
-check-handoff:
-	$(PIN) python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --design $(DESIGN_NAME) \
-	  --corners $(HANDOFF_CORNERS) --rtl rtl/$(DESIGN_NAME).sv --def $(RESULTS_DIR)/final.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
-	  --supply-layer M9 --sdc $(foreach mode,func shift,constraints/$(DESIGN_NAME)_$(mode).sdc)
-
 # ECO REVISION
 # The second stepping runs clk at 892.9 ps. A round times the database before it on that
 # database's sign-off parasitics, moves the cells of the failing paths one threshold
@@ -392,7 +347,19 @@ MAX_TOUCHED_PCT := 6
 
 .PHONY: eco check-eco
 eco: $(ECO_RESULTS)/final.gds
-$(ECO_DIR)/edits.tsv: $(ECO_FROM) flow/explore_timing.tcl scripts/eco_choose.py
+
+# A round runs again when the content of its database, its parasitics, its scripts or its
+# settings changes.
+$(ECO_DIR)/inputs.sum: FORCE | $(ECO_FROM)
+	$(call input_sum,$(ECO_FROM_DEF) $(RESULTS_DIR)/final.def $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(FUNC_SDC) \
+	  flow/common.tcl flow/explore_timing.tcl scripts/eco_choose.py,$(STAGE_SETTINGS) $(ECO_PERIOD_PS) \
+	  $(ECO_SETUP_TARGET) $(ECO_HOLD_KEEP) $(MAX_TOUCHED_PCT) $(MAX_SLVT_PCT))
+
+$(ECO_DIR)/round.sum: FORCE | $(ECO_DIR)/edits.tsv
+	$(call input_sum,$(ECO_DIR)/edits.tsv $(ECO_FROM_DEF) $(FUNC_SDC) flow/common.tcl flow/eco_round.tcl flow/gds.py,\
+	  $(STAGE_SETTINGS) $(ECO_PERIOD_PS))
+
+$(ECO_DIR)/edits.tsv: $(ECO_DIR)/inputs.sum
 	@mkdir -p $(ECO_DIR)/timing
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) EXPLORE_DEF=$(ECO_FROM_DEF) EXPLORE_SPEF_DIR=$(ECO_SPEF) \
 	  EXPLORE_OUT=$(ECO_DIR)/timing EXPLORE_CHECK=setup EXPLORE_CORNER=slow EXPLORE_SLACK_PS=$(ECO_SETUP_TARGET) \
@@ -408,7 +375,7 @@ $(ECO_DIR)/edits.tsv: $(ECO_FROM) flow/explore_timing.tcl scripts/eco_choose.py
 	  --max-touched-pct $(MAX_TOUCHED_PCT) \
 	  --max-slvt-pct $(MAX_SLVT_PCT) --out $@
 
-$(ECO_RESULTS)/final.gds: $(ECO_DIR)/edits.tsv flow/eco_round.tcl flow/gds.py
+$(ECO_RESULTS)/final.gds: $(ECO_DIR)/round.sum
 	@mkdir -p $(ECO_RESULTS)
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) ECO_FROM=$(abspath $(ECO_FROM)) ECO_EDITS=$(abspath $(ECO_DIR)/edits.tsv) \
 	  RESULTS_DIR=$(abspath $(ECO_DIR)/results) REPORTS_DIR=$(abspath $(ECO_DIR)/reports) \
@@ -420,6 +387,15 @@ $(ECO_RESULTS)/final.gds: $(ECO_DIR)/edits.tsv flow/eco_round.tcl flow/gds.py
 	cp $(addprefix $(ECO_DIR)/results/final.,odb def v) $(ECO_RESULTS)/
 	cp $(ECO_DIR)/results/final.gds $@
 
+# The flow's own extraction of the routed base, for a round run where sign-off has not
+# run (in CI). Its via resistances are the technology LEF's, not sign-off's.
+FLOW_PARASITICS := $(BUILD)/parasitics
+.PHONY: flow-parasitics
+flow-parasitics: $(FLOW_PARASITICS)/SS.spef
+$(FLOW_PARASITICS)/SS.spef: $(RESULTS_DIR)/final.odb flow/parasitics.tcl
+	PARASITICS_DIR=$(abspath $(FLOW_PARASITICS)) $(PNR) flow/parasitics.tcl > $(BUILD)/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/parasitics.log; exit 1; }
+
 # What the frozen comparison of sign-off leaves out: the instances touched over all
 # rounds against the specification's cap, the RAMs and the power grid.
 check-eco:
@@ -428,14 +404,149 @@ check-eco:
 	python3 scripts/check_vt.py $(ECO_RESULTS)/final.def --max-slvt-pct $(MAX_SLVT_PCT) --physical $(PHYSICAL_CELLS)
 	$(EQUIV) --netlist $(ECO_RESULTS)/final.v --run $(ECO_BUILD)/equiv $(EQUIV_ARGS)
 
+# HAND-OFF
+# Views of both routed revisions for the chip, each in a hand-off folder of its own:
+# GDS, abstract LEF, a Liberty view and constraints for each mode at every corner,
+# netlist and SPEF. Sign-off's port delays count from a register's clock arrival, which
+# differs by corner, so the hand-off constraints hold them as numbers, measured on
+# sign-off's parasitics. The sign-off run leaves those in its own folder, and its single
+# set of extraction rules makes them the same at every corner.
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_SPEF ?= build/signoff/$(DESIGN_NAME)/parasitics
+ECO_HANDOFF_SPEF ?= build/signoff/$(DESIGN_NAME)_eco/parasitics
+TIMER := $(PIN) openroad -threads $(THREADS) -no_init -exit
+spef_name = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The hand-off constraints are held to sign-off's at every port. Both are written to
+# 0.0001 ps, and the timer keeps times in single precision, whose step is 0.0002 ps at
+# the 2.5 ns of hclk.
+HANDOFF_SDC_BOUND := 0.01
+HANDOFF_VIEW_BOUND := 5
+
+# In each folder, for a mode $(6) and a corner $(7): sign-off's constraints as the
+# timer reads them, with the clock arrivals at their reference registers and the slack
+# at every port, the hand-off constraints written from them, and the slack with those.
+define handoff_constraints
+$(3)/work/$(6)_$(7).signoff.sdc $(3)/work/$(6)_$(7).references.tsv $(3)/work/$(6)_$(7).signoff.tsv &: \
+  $(2)/final.gds $(4)/$(call spef_name,$(7)).spef constraints/$(DESIGN_NAME)_$(6).sdc $(HANDOFF_TIMING)
+	@mkdir -p $(3)/work
+	CLK_PERIOD_PS=$(5) SIGNOFF_MODE=$(6) HANDOFF_CORNER=$(7) HANDOFF_DEF=$(2)/final.def \
+	  HANDOFF_SPEF=$(4)/$(call spef_name,$(7)).spef SDC_FILE=constraints/$(DESIGN_NAME)_$(6).sdc \
+	  HANDOFF_SLACK=$(3)/work/$(6)_$(7).signoff.tsv HANDOFF_RAW_SDC=$(3)/work/$(6)_$(7).signoff.sdc \
+	  HANDOFF_REFERENCES=$(3)/work/$(6)_$(7).references.tsv $(TIMER) flow/handoff_timing.tcl \
+	  > $(3)/work/$(6)_$(7).signoff.log 2>&1 || { tail -20 $(3)/work/$(6)_$(7).signoff.log; exit 1; }
+
+$(3)/$(DESIGN_NAME)_$(6)_$(7).sdc: $(3)/work/$(6)_$(7).signoff.sdc $(3)/work/$(6)_$(7).references.tsv \
+  scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --written $(3)/work/$(6)_$(7).signoff.sdc \
+	  --references $(3)/work/$(6)_$(7).references.tsv --constraints constraints/$(DESIGN_NAME)_$(6).sdc \
+	  --layout $(patsubst $(CURDIR)/%,%,$(2))/final.def --parasitics $(4)/$(call spef_name,$(7)).spef \
+	  --mode $(6) --corner $(7) --out $$@
+
+$(3)/work/$(6)_$(7).handoff.tsv: $(3)/$(DESIGN_NAME)_$(6)_$(7).sdc $(2)/final.gds \
+  $(4)/$(call spef_name,$(7)).spef $(HANDOFF_TIMING)
+	HANDOFF_CORNER=$(7) HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$(4)/$(call spef_name,$(7)).spef \
+	  SDC_FILE=$(3)/$(DESIGN_NAME)_$(6)_$(7).sdc HANDOFF_SLACK=$$@ $(TIMER) flow/handoff_timing.tcl \
+	  > $(3)/work/$(6)_$(7).handoff.log 2>&1 || { tail -20 $(3)/work/$(6)_$(7).handoff.log; exit 1; }
+endef
+
+# The Liberty view of a corner $(6), one router session each, from the functional
+# hand-off constraints without the ports' driving cells, since the view would count a
+# driving cell into every arc of its port. The slow session also writes the netlist and
+# the abstract. The view then stands in a small top of its own and is timed with the
+# same constraints as the flat block.
+define handoff_view
+$(3)/work/views_$(6).sdc: $(3)/$(DESIGN_NAME)_func_$(6).sdc
+	{ echo "# $$< without the driving cells, for the timing views"; grep -v '^set_driving_cell' $$<; } > $$@
+
+$(3)/$(DESIGN_NAME)_$(6).lib $(if $(filter slow,$(6)),$(3)/$(DESIGN_NAME).v $(3)/$(DESIGN_NAME).lef) &: \
+  $(2)/final.gds $(3)/work/views_$(6).sdc $(4)/$(call spef_name,$(6)).spef flow/common.tcl flow/handoff.tcl
+	HANDOFF_CORNER=$(6) HANDOFF_DIR=$(abspath $(3)) RESULTS_DIR=$(abspath $(2)) SDC_FILE=$(3)/work/views_$(6).sdc \
+	  HANDOFF_SPEF=$(4)/$(call spef_name,$(6)).spef $(PNR) flow/handoff.tcl \
+	  > $(3)/work/views_$(6).log 2>&1 || { tail -20 $(3)/work/views_$(6).log; exit 1; }
+
+$(3)/work/views_$(6).tsv: $(3)/$(DESIGN_NAME)_$(6).lib $(3)/$(DESIGN_NAME).v $(3)/$(DESIGN_NAME).lef \
+  $(3)/$(DESIGN_NAME)_func_$(6).sdc flow/common.tcl flow/handoff_model.tcl flow/port_slack.tcl
+	HANDOFF_CORNER=$(6) HANDOFF_NETLIST=$(3)/$(DESIGN_NAME).v HANDOFF_LEF=$(3)/$(DESIGN_NAME).lef \
+	  HANDOFF_LIB=$(3)/$(DESIGN_NAME)_$(6).lib HANDOFF_MODEL_TOP=$(3)/work/views_$(6).v \
+	  SDC_FILE=$(3)/$(DESIGN_NAME)_func_$(6).sdc HANDOFF_SLACK=$$@ $(TIMER) flow/handoff_model.tcl \
+	  > $(3)/work/views_$(6).model.log 2>&1 || { tail -20 $(3)/work/views_$(6).model.log; exit 1; }
+endef
+
+# A revision $(1): its results $(2), hand-off folder $(3), sign-off parasitics $(4) and
+# clock period $(5).
+define handoff_revision
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(1),$(2),$(3),$(4),$(5),$(mode),$(corner)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(1),$(2),$(3),$(4),$(5),$(corner))))
+
+$(3)/$(DESIGN_NAME).gds: $(2)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(3)/$(DESIGN_NAME).spef: $(4)/SS.spef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+HANDOFF_FILES += $(addprefix $(3)/$(DESIGN_NAME),.gds .lef .v .spef $(HANDOFF_CORNERS:%=_%.lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
+
+# The hand-off constraints against sign-off's in every mode, and the views against the
+# flat block, with a table of the worst and the most different ports of each interface.
+.PHONY: handoff-compare-$(1) check-handoff-$(1)
+handoff-compare-$(1): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.signoff.tsv) \
+  $(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.handoff.tsv)) $(HANDOFF_CORNERS:%=$(3)/work/views_%.tsv) \
+  scripts/compare_slack.py
+	@failed=0; \
+	python3 scripts/compare_slack.py --title "$(1) constraints" --names sign-off hand-off \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--pair $(mode)-$(corner) \
+	  $(3)/work/$(mode)_$(corner).signoff.tsv $(3)/work/$(mode)_$(corner).handoff.tsv)) \
+	  --bound-ps $(HANDOFF_SDC_BOUND) --table $(3)/$(DESIGN_NAME)_constraints_check.txt || failed=1; \
+	python3 scripts/compare_slack.py --title "$(1) views" --names flat view \
+	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(3)/work/func_$(corner).handoff.tsv $(3)/work/views_$(corner).tsv) \
+	  --bound-ps $(HANDOFF_VIEW_BOUND) --table $(3)/$(DESIGN_NAME)_views_check.txt || failed=1; \
+	exit $$$$failed
+
+# Each view read back in a fresh session and held to the RTL's ports, the abstract to the
+# routed die and layers, and the timing views to their order of speed.
+check-handoff-$(1):
+	$(PIN) python3 scripts/check_handoff.py --views $(3) --design $(DESIGN_NAME) \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rtl rtl/$(DESIGN_NAME).sv --def $(2)/final.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
+	  --supply-layer M9
+endef
+
+HANDOFF_TIMING := flow/common.tcl flow/handoff_timing.tcl flow/port_slack.tcl
+HANDOFF_REVISIONS := base eco
+$(eval $(call handoff_revision,base,$(RESULTS_DIR),$(BUILD)/handoff,$(HANDOFF_SPEF),$(CLK_PERIOD_PS)))
+$(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_BUILD)/handoff,$(ECO_HANDOFF_SPEF),$(ECO_PERIOD_PS)))
+
+.PHONY: handoff handoff-compare check-handoff
+handoff: $(HANDOFF_FILES)
+
+# Every comparison and check runs, and the target fails when any of them failed.
+handoff-compare check-handoff:
+	@failed=""; \
+	for target in $(foreach revision,$(HANDOFF_REVISIONS),$(if $(filter check-handoff,$@),check-handoff-$(revision)) \
+	    handoff-compare-$(revision)); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
+
 # SIGN-OFF
-# The whole sign-off on the routed design, then the project's own checks. Every step runs
-# and the target fails when any of them failed. SIGNOFF_ARGS=--record renews the
-# recorded figures in runs/signoff.csv.
+# Both revisions: the base is signed off on its routed database, whose sign-off
+# parasitics the ECO round then times, and the ECO revision is signed off on the last
+# round. The project's own checks follow for both. Every step runs and the target fails
+# when any of them failed. The hand-off takes a timer session for each view, mode and
+# corner, and these run side by side. SIGNOFF_ARGS=--record renews the recorded figures
+# in runs/signoff.csv, and SIGNOFF_ARGS=--release holds both runs to the release bars.
 SIGNOFF_ARGS ?=
 signoff: route
 	@failed=""; \
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(PIN) signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory check-slack || failed="$$failed check-slack"; \
 	$(MAKE) --no-print-directory check-vt || failed="$$failed check-vt"; \
@@ -443,7 +554,10 @@ signoff: route
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
 	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
-	$(MAKE) --no-print-directory handoff check-handoff || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_BUILD=$(ECO_BUILD)/scan || failed="$$failed scan-shift-eco"; \
+	$(MAKE) --no-print-directory -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 clean:

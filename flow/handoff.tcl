@@ -11,19 +11,14 @@ read_views $corner
 read_db $results/final.odb
 
 # TIMING VIEW
-set_extraction_rules_file $platform/rcx_patterns.rules
-read_timing_propagated {extract_parasitics -for_timing}
+# The view is timed on sign-off's parasitics, as the hand-off constraints are.
+read_timing_propagated [list read_spef $::env(HANDOFF_SPEF)]
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 
 # VIEWS COMMON TO EVERY CORNER
-# These are written in the slow session only. The kit has one set of extraction rules,
-# so a single SPEF serves every corner. It is extracted again, because the timer's own
-# extraction keeps no coupling capacitance.
 if {$corner ne "slow"} {
   exit
 }
-extract_parasitics
-write_spef $handoff/$design.spef
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $handoff/$design.v
 
 # ABSTRACT

@@ -147,21 +147,26 @@ def liberty_groups(path):
 
 
 def liberty_cell(path, cell):
-    """The cell's pin groups {pin: direction}, and {pin: (rise, fall)} of the late arcs from a
-    clock to each output at the tables' first point."""
+    """The cell's pin groups {pin: direction}, {pin: (rise, fall)} of the late arcs from a clock
+    to each output at the tables' first point, and {pin: related pins} of every timing group."""
     root = liberty_groups(path)
     cells = [group for library in root["groups"] for group in library["groups"]
              if group["type"] == "cell" and group["args"] == [cell]]
     if not cells:
-        return {}, {}
+        return {}, {}, {}
     pins = {}
     arcs = {}
+    related = {}
 
     def visit(group, direction):
         for child in group["groups"]:
             own = child["attributes"].get("direction", direction)
             if child["type"] == "pin":
                 pins[child["args"][0]] = own
+                for timing in child["groups"]:
+                    if timing["type"] == "timing":
+                        related.setdefault(child["args"][0], set()).update(
+                            timing["attributes"].get("related_pin", "").split())
             if child["type"] == "pin" and own == "output":
                 for timing in child["groups"]:
                     attributes = timing["attributes"]
@@ -177,7 +182,7 @@ def liberty_cell(path, cell):
                 visit(child, own)
 
     visit(cells[0], None)
-    return pins, arcs
+    return pins, arcs, related
 
 
 # CHECKS
@@ -191,7 +196,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF that gives the die")
     parser.add_argument("--top-signal-layer", required=True)
     parser.add_argument("--supply-layer", required=True)
-    parser.add_argument("--sdc", nargs="+", required=True, help="the constraints that the views copy, by mode")
+    parser.add_argument("--modes", nargs="+", required=True, help="the modes that have constraints at every corner")
+    parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"], help="asynchronous clock pins")
     parser.add_argument("--show-pin", default="res_valid[0]")
     args = parser.parse_args()
 
@@ -222,9 +228,18 @@ def main():
             continue
         problems = compare_bits(bits, pins)
         check(f"{path.name} ports", not problems, "; ".join(problems) or f"{len(bits)} port bits as in the RTL")
-        groups, delays[corner] = liberty_cell(path, args.design)
+        groups, delays[corner], related = liberty_cell(path, args.design)
         problems = compare_bits(bits, groups)
         check(f"{path.name} pin groups", not problems, "; ".join(problems) or f"{len(bits)} port bits as in the RTL")
+
+        # The clocks are asynchronous, and their crossings are bounded inside the block.
+        crossing = sorted(f"{pin} from {other}" for pin in args.clocks for other in related.get(pin, ())
+                          if other in args.clocks and other != pin)
+        both = sorted(pin for pin, others in related.items() if len(set(args.clocks) & others) > 1)
+        check(f"{path.name} clocks apart", not crossing,
+              f"no arc or check between {' and '.join(args.clocks)}; {len(both)} ports timed against both"
+              + (f", such as {', '.join(both[:3])}" if both else "") if not crossing
+              else f"{len(crossing)} arcs between the clocks, such as {', '.join(crossing[:3])}")
 
     outputs = sorted(name for name, direction in bits.items() if direction == "output")
     if len(args.corners) < 2:
@@ -346,10 +361,17 @@ def main():
     gds = views / f"{args.design}.gds"
     if present(gds):
         check(gds.name, True, f"{gds.stat().st_size} bytes")
-    for source in map(Path, args.sdc):
-        copy = views / source.name
-        if present(copy):
-            check(copy.name, copy.read_bytes() == source.read_bytes(), f"same as {source}")
+    for mode in args.modes:
+        for corner in args.corners:
+            path = views / f"{args.design}_{mode}_{corner}.sdc"
+            if not present(path):
+                continue
+            lines = path.read_text().splitlines()
+            clocks = sum(line.startswith("create_clock ") for line in lines)
+            loose = [line for line in lines if re.search(r"-reference_pin|^\s*(source|if|foreach|set)\s|\$::|\[expr", line)]
+            check(path.name, lines[0].startswith("# Written by") and clocks > 0 and not loose,
+                  f"{clocks} clocks, {len(lines)} lines, each a plain command" if not loose
+                  else f"not plain constraints: {loose[0][:80]}")
 
     print(f"check_handoff: {'FAIL, ' + str(failed) + ' failed' if failed else 'PASS'}")
     return 1 if failed else 0

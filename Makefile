@@ -422,7 +422,15 @@ spef_name = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # 0.0001 ps, and the timer keeps times in single precision, whose step is 0.0002 ps at
 # the 2.5 ns of hclk.
 HANDOFF_SDC_BOUND := 0.01
-HANDOFF_VIEW_BOUND := 5
+
+# The views are held to flat timing of the block at every port. A view that reads more
+# slack than the block hides a miss from the chip, so it may read at most 3 ps above,
+# under half the hold uncertainty. The views come within 2.6 ps of the router's own flat
+# timing, but the router's timer reads the paths behind some AHB and ingress inputs up
+# to 16.4 ps more pessimistically than sign-off's timer, and the views follow it, so
+# they may read up to 20 ps below.
+HANDOFF_VIEW_ABOVE := 3
+HANDOFF_VIEW_BELOW := 20
 
 # In each folder, for a mode $(6) and a corner $(7): sign-off's constraints as the
 # timer reads them, with the clock arrivals at their reference registers and the slack
@@ -493,45 +501,40 @@ HANDOFF_FILES += $(addprefix $(3)/$(DESIGN_NAME),.gds .lef .v .spef $(HANDOFF_CO
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=_$(mode)_%.sdc)))
 
 # The hand-off constraints against sign-off's in every mode, and the views against the
-# flat block, with a table of the worst and the most different ports of each interface.
-.PHONY: handoff-compare-$(1) check-handoff-$(1)
-handoff-compare-$(1): $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.signoff.tsv) \
-  $(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.handoff.tsv)) $(HANDOFF_CORNERS:%=$(3)/work/views_%.tsv) \
-  scripts/compare_slack.py
-	@failed=0; \
-	python3 scripts/compare_slack.py --title "$(1) constraints" --names sign-off hand-off \
-	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--pair $(mode)-$(corner) \
-	  $(3)/work/$(mode)_$(corner).signoff.tsv $(3)/work/$(mode)_$(corner).handoff.tsv)) \
-	  --bound-ps $(HANDOFF_SDC_BOUND) --table $(3)/$(DESIGN_NAME)_constraints_check.txt || failed=1; \
-	python3 scripts/compare_slack.py --title "$(1) views" --names flat view \
-	  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(3)/work/func_$(corner).handoff.tsv $(3)/work/views_$(corner).tsv) \
-	  --bound-ps $(HANDOFF_VIEW_BOUND) --table $(3)/$(DESIGN_NAME)_views_check.txt || failed=1; \
-	exit $$$$failed
-
-# Each view read back in a fresh session and held to the RTL's ports, the abstract to the
-# routed die and layers, and the timing views to their order of speed.
-check-handoff-$(1):
-	$(PIN) python3 scripts/check_handoff.py --views $(3) --design $(DESIGN_NAME) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rtl rtl/$(DESIGN_NAME).sv --def $(2)/final.def \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
-	  --supply-layer M9
+# flat block, each with a table of the worst and the most different ports of each
+# interface. Then each view read back in a fresh session and held to the RTL's ports, the
+# abstract to the routed die and layers, and the timing views to their order of speed.
+HANDOFF_TABLES += $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.signoff.tsv) \
+  $(HANDOFF_CORNERS:%=$(3)/work/$(mode)_%.handoff.tsv)) $(HANDOFF_CORNERS:%=$(3)/work/views_%.tsv)
+HANDOFF_COMPARE += python3 scripts/compare_slack.py --title "$(1) constraints" --names sign-off hand-off \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--pair $(mode)-$(corner) \
+  $(3)/work/$(mode)_$(corner).signoff.tsv $(3)/work/$(mode)_$(corner).handoff.tsv)) \
+  --above-ps $(HANDOFF_SDC_BOUND) --below-ps $(HANDOFF_SDC_BOUND) --table $(3)/$(DESIGN_NAME)_constraints_check.txt \
+  || failed="$$$$failed $(1)-constraints"; \
+  python3 scripts/compare_slack.py --title "$(1) views" --names flat view \
+  $(foreach corner,$(HANDOFF_CORNERS),--pair $(corner) $(3)/work/func_$(corner).handoff.tsv $(3)/work/views_$(corner).tsv) \
+  --above-ps $(HANDOFF_VIEW_ABOVE) --below-ps $(HANDOFF_VIEW_BELOW) --table $(3)/$(DESIGN_NAME)_views_check.txt \
+  || failed="$$$$failed $(1)-views";
+HANDOFF_CHECK += $(PIN) python3 scripts/check_handoff.py --views $(3) --design $(DESIGN_NAME) \
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rtl rtl/$(DESIGN_NAME).sv --def $(2)/final.def \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
+  --supply-layer M9 || failed="$$$$failed $(1)-views-read";
 endef
 
 HANDOFF_TIMING := flow/common.tcl flow/handoff_timing.tcl flow/port_slack.tcl
-HANDOFF_REVISIONS := base eco
 $(eval $(call handoff_revision,base,$(RESULTS_DIR),$(BUILD)/handoff,$(HANDOFF_SPEF),$(CLK_PERIOD_PS)))
 $(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_BUILD)/handoff,$(ECO_HANDOFF_SPEF),$(ECO_PERIOD_PS)))
 
+# Every comparison and check runs, and the target fails when any of them failed.
 .PHONY: handoff handoff-compare check-handoff
 handoff: $(HANDOFF_FILES)
 
-# Every comparison and check runs, and the target fails when any of them failed.
-handoff-compare check-handoff:
-	@failed=""; \
-	for target in $(foreach revision,$(HANDOFF_REVISIONS),$(if $(filter check-handoff,$@),check-handoff-$(revision)) \
-	    handoff-compare-$(revision)); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
+handoff-compare: $(HANDOFF_TABLES) scripts/compare_slack.py
+	@failed=""; $(HANDOFF_COMPARE) \
+	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
+
+check-handoff: $(HANDOFF_TABLES) scripts/compare_slack.py scripts/check_handoff.py
+	@failed=""; $(HANDOFF_CHECK) $(HANDOFF_COMPARE) \
 	if [ -n "$$failed" ]; then echo "$@: failed:$$failed"; exit 1; fi
 
 # SIGN-OFF
@@ -542,22 +545,25 @@ handoff-compare check-handoff:
 # corner, and these run side by side. SIGNOFF_ARGS=--record renews the recorded figures
 # in runs/signoff.csv, and SIGNOFF_ARGS=--release holds both runs to the release bars.
 SIGNOFF_ARGS ?=
+# Make runs a recipe line that names the MAKE variable even under -n, and this one runs
+# sign-off, so the sub-makes are named through a variable of their own.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
 signoff: route
 	@failed=""; \
 	$(PIN) signoff run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(SIGNOFF_MAKE) eco || failed="$$failed eco"; \
 	$(PIN) signoff run signoff/$(DESIGN_NAME)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff-eco"; \
-	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) --no-print-directory check-slack || failed="$$failed check-slack"; \
-	$(MAKE) --no-print-directory check-vt || failed="$$failed check-vt"; \
-	$(MAKE) --no-print-directory check-clocks || failed="$$failed check-clocks"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory equiv || failed="$$failed equiv"; \
-	$(MAKE) --no-print-directory xprop || failed="$$failed xprop"; \
-	$(MAKE) --no-print-directory check-eco || failed="$$failed check-eco"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_BUILD=$(ECO_BUILD)/scan || failed="$$failed scan-shift-eco"; \
-	$(MAKE) --no-print-directory -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \
+	$(SIGNOFF_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(SIGNOFF_MAKE) check-slack || failed="$$failed check-slack"; \
+	$(SIGNOFF_MAKE) check-vt || failed="$$failed check-vt"; \
+	$(SIGNOFF_MAKE) check-clocks || failed="$$failed check-clocks"; \
+	$(SIGNOFF_MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
+	$(SIGNOFF_MAKE) equiv || failed="$$failed equiv"; \
+	$(SIGNOFF_MAKE) xprop || failed="$$failed xprop"; \
+	$(SIGNOFF_MAKE) check-eco || failed="$$failed check-eco"; \
+	$(SIGNOFF_MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_BUILD=$(ECO_BUILD)/scan || failed="$$failed scan-shift-eco"; \
+	$(SIGNOFF_MAKE) -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
+	$(SIGNOFF_MAKE) -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 clean:

@@ -18,6 +18,7 @@ close $netlist
 set top ${design}_model
 set names [lmap declaration $declarations { lindex $declaration 2 }]
 set wrapper [open $::env(HANDOFF_MODEL_TOP) w]
+puts $wrapper "// Written by flow/handoff_model.tcl with the ports of $::env(HANDOFF_NETLIST)"
 puts $wrapper "module $top ([join $names {, }]);"
 foreach declaration $declarations {
   lassign $declaration direction range name

@@ -41,7 +41,8 @@ def main():
     parser.add_argument("--pair", nargs=3, action="append", required=True, metavar=("CORNER", "REFERENCE", "CANDIDATE"),
                         help="the port slack tables of one corner")
     parser.add_argument("--names", nargs=2, default=("reference", "candidate"), help="the two timings, for the table")
-    parser.add_argument("--bound-ps", type=float, required=True, help="the largest difference that passes")
+    parser.add_argument("--above-ps", type=float, required=True, help="how far the candidate may read above")
+    parser.add_argument("--below-ps", type=float, required=True, help="how far the candidate may read below")
     parser.add_argument("--table", help="a table of the worst and the most different ports of each interface")
     parser.add_argument("--title", default="compare_slack")
     args = parser.parse_args()
@@ -68,11 +69,17 @@ def main():
                 continue
             differences = {port: candidate[port][check] - reference[port][check] for port in compared}
             largest = max(compared, key=lambda port: (abs(differences[port]), port))
+            highest = max(compared, key=lambda port: (differences[port], port))
+            lowest = min(compared, key=lambda port: (differences[port], port))
             line = (f"{corner:8s} {check:5s} {len(compared):5d} ports, largest difference {differences[largest]:+9.4f} ps "
                     f"at {largest}")
             lines.append(line)
-            if abs(differences[largest]) > args.bound_ps:
-                failed.append(f"{line}, over the bound of {args.bound_ps} ps")
+            if differences[highest] > args.above_ps:
+                failed.append(f"{corner} {check}: {differences[highest]:+.4f} ps at {highest}, "
+                              f"more than {args.above_ps} ps above")
+            if differences[lowest] < -args.below_ps:
+                failed.append(f"{corner} {check}: {differences[lowest]:+.4f} ps at {lowest}, "
+                              f"more than {args.below_ps} ps below")
 
             # TABLE ROWS
             by_interface = {}
@@ -95,16 +102,19 @@ def main():
         width = max([len(port) for _, port, _, _ in picked] + [4])
         header = f"{'port':{width}s}  {'interface':18s}  check  {'corner':7s}  {args.names[0]:>12s}  " \
                  f"{args.names[1]:>12s}  {'difference':>10s}"
-        table = [header, "-" * len(header)]
+        folders = sorted({str(Path(path).parent) for _, *paths in args.pair for path in paths})
+        table = [f"{args.title}: {args.names[1]} against {args.names[0]}, written by scripts/compare_slack.py "
+                 f"from the port slack tables in {' and '.join(folders)}", "", header, "-" * len(header)]
         for (name, port, check, corner), (first, second, difference) in rows:
             table.append(f"{port:{width}s}  {name:18s}  {check:5s}  {corner:7s}  {first:12.4f}  {second:12.4f}  "
                          f"{difference:+10.4f}")
         table += ["", "Slack in ps. Each interface shows its worst port and the port with the largest difference, "
-                  "for each check and corner.", *lines, f"Bound {args.bound_ps} ps: {'FAIL' if failed else 'PASS'}"]
+                  "for each check and corner.", *lines,
+                  f"Bounds {args.above_ps} ps above and {args.below_ps} ps below: {'FAIL' if failed else 'PASS'}"]
         Path(args.table).write_text("\n".join(table) + "\n")
     for line in failed:
         print(f"{args.title}: FAIL {line}")
-    print(f"{args.title}: {'FAIL' if failed else 'PASS'} (bound {args.bound_ps} ps)")
+    print(f"{args.title}: {'FAIL' if failed else 'PASS'} (at most {args.above_ps} ps above and {args.below_ps} ps below)")
     return 1 if failed else 0
 
 

@@ -398,9 +398,12 @@ $(FLOW_PARASITICS)/SS.spef: $(RESULTS_DIR)/final.odb flow/parasitics.tcl
 
 # What the frozen comparison of sign-off leaves out: the instances touched over all
 # rounds against the specification's cap, the RAMs and the power grid.
+# After sign-off of the ECO revision, ECO_FROZEN_REPORT names its report, whose frozen
+# figures must agree with the count here.
+ECO_FROZEN_REPORT ?=
 check-eco:
 	python3 scripts/check_eco.py --base $(RESULTS_DIR)/final.def --eco $(ECO_RESULTS)/final.def \
-	  --max-touched-pct $(MAX_TOUCHED_PCT)
+	  --max-touched-pct $(MAX_TOUCHED_PCT) $(if $(ECO_FROZEN_REPORT),--frozen-report $(ECO_FROZEN_REPORT))
 	python3 scripts/check_vt.py $(ECO_RESULTS)/final.def --max-slvt-pct $(MAX_SLVT_PCT) --physical $(PHYSICAL_CELLS)
 	$(EQUIV) --netlist $(ECO_RESULTS)/final.v --run $(ECO_BUILD)/equiv $(EQUIV_ARGS)
 
@@ -560,7 +563,7 @@ signoff: route
 	$(SIGNOFF_MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v || failed="$$failed scan-shift"; \
 	$(SIGNOFF_MAKE) equiv || failed="$$failed equiv"; \
 	$(SIGNOFF_MAKE) xprop || failed="$$failed xprop"; \
-	$(SIGNOFF_MAKE) check-eco || failed="$$failed check-eco"; \
+	$(SIGNOFF_MAKE) check-eco ECO_FROZEN_REPORT=build/signoff/$(DESIGN_NAME)_eco/report.json || failed="$$failed check-eco"; \
 	$(SIGNOFF_MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_BUILD=$(ECO_BUILD)/scan || failed="$$failed scan-shift-eco"; \
 	$(SIGNOFF_MAKE) -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
 	$(SIGNOFF_MAKE) -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \

@@ -787,6 +787,37 @@ last stage of the layout to, at the slow and the fast corner:
   of the tree: 30 ps asked at the RAMs made every other sink 55 ps later at the
   slow corner.
 
+ECO revision
+------------
+
+The second stepping runs ``clk`` at 892.9 ps. It is reached by timing ECO rounds
+on the routed base database, and it keeps every other limit of the base,
+including the 27.8 ps setup uncertainty and the port budgets as percentages of
+its own period. The rules of the change are:
+
+- Cells may be resized, swapped to another threshold, buffered or moved. No
+  flop is added, and SLVT stays at 35% of the cells or less.
+- The RAMs, the pins, the power grid and the clock tree stay as they are.
+- There are at most four rounds, and at most 6% of the base's instances are
+  touched over all of them. An instance is touched when it is added, removed,
+  resized, swapped or moved. ``scripts/check_eco.py`` counts these by instance
+  name from the base's DEF and the last round's DEF, over every instance except
+  taps, fill and decaps, and checks that the count agrees with the frozen
+  figures of the ECO revision's sign-off.
+- Each round is proved equal to the RTL, as the base is, so that it is equal to
+  the frozen base netlist too.
+- Static IR drop is held to 3% per rail with the RAM powers above, which are
+  given at 1.12 GHz, so the drop of the ECO revision is the one that the limit
+  binds.
+
+A round times the database before it with OpenSTA on that database's sign-off
+parasitics at 892.9 ps. It takes every endpoint under 10 ps of setup slack,
+about 1% of the period, so that the revision does not stand on paths that meet
+by a picosecond or two, and moves the cells of those paths one threshold
+faster. Cells on a fast-corner hold path with less than 10 ps of slack are left
+alone. A threshold swap keeps the footprint and the place of its cell, so no
+wire changes.
+
 Biased workload
 ---------------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import json
 import sys
 
 PHYSICAL_CELLS = ["TAPCELL*", "FILLER*", "DECAP*"]
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--base", required=True, help="DEF of the frozen base")
     parser.add_argument("--eco", required=True, help="DEF of the last ECO round")
     parser.add_argument("--max-touched-pct", type=float, required=True)
+    parser.add_argument("--frozen-report", help="sign-off's report.json of the ECO configuration")
     args = parser.parse_args()
 
     base, base_grid = read_def(args.base)
@@ -69,6 +71,24 @@ def main():
     check("instances touched", share <= args.max_touched_pct,
           f"{len(touched)} of {len(base_cells)} ({share:.2f}%, at most {args.max_touched_pct:g}%): "
           f"{len(added)} added, {len(removed)} removed, {len(changed)} resized or swapped, {len(moved)} moved")
+    # FROZEN FIGURES
+    # Sign-off's frozen check counts the same four kinds of change on its own reading of
+    # the two layouts. Both counts must agree, and its total is held to the cap too.
+    if args.frozen_report:
+        try:
+            figures = json.load(open(args.frozen_report))["figures"]
+            frozen = {kind: int(figures[f"cells_{kind}"]) for kind in ("added", "removed", "resized", "moved")}
+        except (OSError, ValueError, KeyError) as error:
+            check("frozen figures read", False, f"{args.frozen_report}: {error}")
+        else:
+            ours = {"added": len(added), "removed": len(removed), "resized": len(changed), "moved": len(moved)}
+            check("frozen figures agree", frozen == ours,
+                  ", ".join(f"{kind} {frozen[kind]} (here {ours[kind]})" for kind in frozen))
+            total = sum(frozen.values())
+            check("frozen total within cap", 100.0 * total / len(base_cells) <= args.max_touched_pct,
+                  f"{total} of {len(base_cells)} ({100.0 * total / len(base_cells):.2f}%)")
+    else:
+        print("note  frozen figures not read: no sign-off report given")
     macros = [name for name, value in base_cells.items() if value[0].startswith("fakeram")]
     loose = [name for name in macros if eco_cells.get(name) != base_cells[name]]
     check("RAMs unchanged", not loose and bool(macros), f"{len(macros) - len(loose)} of {len(macros)} in place")

@@ -8,6 +8,37 @@ AHB-Lite fabric (south). Its ports, registers and transfer rules are in the
 interface document, and its design in the specification. These notes give what
 the chip must provide and may assume.
 
+Revisions
+---------
+
+Two revisions are delivered. They share the RTL, the ports, the pin positions, the
+RAM places, the power grid, the clock tree and every wire, so the chip sees one
+abstract for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - base
+     - ECO revision
+   * - core clock ``clk``
+     - 925.9 ps (1.08 GHz)
+     - 892.9 ps (1.12 GHz)
+   * - sign-off configuration
+     - ``signoff/daisy_lfe.toml``
+     - ``signoff/daisy_lfe_eco.toml``
+   * - layout
+     - the routed base
+     - the base with 86 cells moved to a faster threshold in place, in round 1
+   * - port budgets
+     - the same percentages of each revision's own period
+     - the same percentages of each revision's own period
+
+The 86 swapped cells keep their footprint and their place, so no net changed and the
+ECO revision's GDS differs from the base only inside those cells. The ECO revision
+draws slightly more leakage (the power figures are in the README).
+
 Clocks
 ------
 
@@ -16,7 +47,13 @@ Clocks
   ``clk`` pin.
 - ``hclk`` is the 400 MHz AHB fabric clock (2.5 ns), asynchronous to ``clk``.
   Every path between the two domains goes through the block's own synchronizers
-  and is bounded inside, so the chip must not time ``clk`` against ``hclk``.
+  and is bounded inside: the data and toggles of each crossing must arrive within
+  one ``clk`` period, which the block's constraints hold with
+  ``set_max_delay -ignore_clock_latency`` and no hold check, and which sign-off
+  times. No port path crosses between the clocks, and the timing views have no
+  arc or check between ``clk`` and ``hclk``. The chip must therefore declare the
+  two clocks asynchronous to each other and has nothing to time between them at
+  the block.
 - In scan shift both clocks run at 10 ns.
 - Each clock must run while its own reset is asserted, because both resets are
   synchronous. The clk-side status and crossings also need ``clk`` to run for
@@ -72,9 +109,9 @@ The block assumes the following of the neighbor.
   time is ignored and counted (RESULT_UNEXPECTED), and the key whose result did
   not come gets none (RESULT_MISSING). If the neighbor's latency changes, the
   parameter changes and the block is built again.
-- ``pres_`` comes from registers and arrives within 45% of the period after the
-  clock edge, and ``preq_`` is taken by registers with 55% of the period left
-  to them.
+- ``pres_`` comes from registers and may use 45% of the period outside the
+  block. ``preq_`` leaves the block's registers and reaches its pins within 55%
+  of the period, which leaves 45% to the partition.
 - A table update keeps the old routing working until it has drained. The
   neighbor holds the new table in place before software commits the new
   boundaries. Requests routed by the old boundaries can still be sent up to 3 ×
@@ -87,26 +124,132 @@ The block assumes the following of the neighbor.
 Header parser (west) and next-hop stage (north)
 -----------------------------------------------
 
-- ``ing_key``, ``ing_tag`` and ``ing_valid`` arrive with 65% of the period used
-  outside, and ``ing_ready`` leaves a register with 35% of the period left for
-  the parser, because the parser sits beyond the table partitions.
+- ``ing_key``, ``ing_tag`` and ``ing_valid`` may use 65% of the period outside
+  the block, and ``ing_ready`` reaches its pin within 35% of the period, which
+  leaves 65% to the parser. The parser sits beyond the table partitions, so it
+  gets the larger share.
 - The parser need not hold a key while ``ing_ready`` is 0.
 - Each ``res_`` port delivers at most one result per cycle with no ready, so
   the next-hop stage must take every result. Results of one selector can come
   out of order, and the packet tag identifies them. ``res_`` leaves registers
-  with 50% of the period left outside.
+  and reaches its pins within 50% of the period.
 
-Port budgets and electrical assumptions
----------------------------------------
+Port timing
+-----------
 
-The budgets are the specification's limits, counted from the mean clock arrival
-at the block's registers. The percentages are listed by port in the interface
-document and the picosecond figures for both revisions in the specification
-(Timing margins). The block is timed with every input driven by a
-BUFx2_ASAP7_75t_R and every output loaded with 5 fF, so a port that sees a
-weaker driver or a larger load needs a buffer at the chip level. The
-constraints are in ``constraints/daisy_lfe_func.sdc`` and
-``constraints/daisy_lfe_shift.sdc``.
+Each budget is the share of its clock's period that the chip may use outside the
+block (the input or output delay). It counts from the mean clock arrival at the
+block's registers, so the chip must balance its own launching and capturing
+registers to the block's mean insertion delay. The budgets are the
+specification's limits, and they are the same percentages in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 8 12 12 12
+
+   * - interface
+     - ports
+     - clock
+     - budget
+     - base (ps)
+     - ECO (ps)
+   * - header parser (west)
+     - ``ing_valid``, ``ing_key``, ``ing_tag`` in, ``ing_ready`` out
+     - clk
+     - 65%
+     - 601.8
+     - 580.4
+   * - table partitions (east)
+     - ``preq_`` out, ``pres_`` in
+     - clk
+     - 45%
+     - 416.7
+     - 401.8
+   * - next-hop stage (north)
+     - ``res_`` out
+     - clk
+     - 50%
+     - 463.0
+     - 446.5
+   * - core reset and clk scan chains
+     - ``rst_n``, ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - clk
+     - 50%
+     - 463.0
+     - 446.5
+   * - scan controls
+     - ``scan_en``, ``test_mode`` in
+     - clk
+     - 0%
+     - 0
+     - 0
+   * - AHB-Lite (south)
+     - ``ahb_`` in and out
+     - hclk
+     - 50%
+     - 1,250
+     - 1,250
+   * - AHB reset and hclk scan chain
+     - ``hresetn``, ``scan_in[15]`` in, ``scan_out[15]`` out
+     - hclk
+     - 50%
+     - 1,250
+     - 1,250
+
+The minimum input and output delay is 0 on every port, so a path outside the
+block may be as short as the chip likes. ``scan_en`` and ``test_mode`` are held
+steady by the tester round every capture, so they are given the whole period
+inside the block. Both are held at 0 in functional timing.
+
+The block is timed with every input driven by a BUFx2_ASAP7_75t_R and every
+output loaded with 5 fF, so a port that sees a weaker driver or a larger load
+needs a buffer at the chip level.
+
+Sign-off measures each budget from the clock arrival at one reference register,
+the one nearest the mean arrival of its clock. The hand-off constraints give
+the same delays as numbers from the ideal clock edge at the block's clock pin.
+An input's maximum delay is its budget plus the reference register's late
+arrival, and its minimum delay is that register's early arrival. An output's
+maximum delay is its budget less the late arrival, and its minimum delay is the
+negative early arrival. The arrivals on sign-off's parasitics, in ps, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - clock
+     - corner
+     - base, early / late
+     - ECO revision, early / late
+   * - clk
+     - slow
+     - 337.15 / 387.73
+     - 337.15 / 387.73
+   * - clk
+     - typical
+     - 258.15 / 295.85
+     - 258.15 / 295.85
+   * - clk
+     - fast
+     - 216.14 / 248.30
+     - 215.80 / 248.63
+   * - hclk
+     - slow
+     - 145.89 / 168.92
+     - 145.89 / 168.92
+   * - hclk
+     - typical
+     - 110.85 / 127.83
+     - 110.85 / 127.83
+   * - hclk
+     - fast
+     - 92.53 / 106.21
+     - 92.53 / 106.21
+
+The reference register of clk at the fast corner differs between the revisions,
+because the threshold swaps moved the mean by less than 0.1 ps. Shift mode
+chooses its reference registers on its own, and its clk arrivals lie within
+1 ps of these.
 
 Scan
 ----
@@ -131,35 +274,77 @@ Power
   whole area and leaves M9 open, so the chip's grid can reach the pins.
 - The block is signed off at 3% static IR drop per rail, measured from its own
   pins, with 5 mW per tag RAM and 3 mW per result RAM at 1.12 GHz (estimates).
-  Because the drops of the levels add, the chip grid's drop down to these pins
-  must fit within the chip's own share of its total budget.
-- Our estimate of the block's power is 150 to 250 mW. The power report of the
-  workload run gives the figure for each revision.
+  The block takes that 3% of the chip's IR-drop budget, and it uses 1.30% (9.1
+  mV) in the base revision and 1.34% (9.4 mV) in the ECO revision, with ideal
+  supplies on its twenty M9 pin shapes. Because the drops of the levels add,
+  the chip grid's drop down to these pins must fit within what is left of the
+  chip's total budget after the block's 3%.
+- The workload run gives 229.0 mW at the typical corner for the base and 233.9
+  mW for the ECO revision, of which the RAMs take 170.1 and 172.8 mW
+  (estimates).
 
 Hand-off
 --------
 
-Both revisions are delivered, the base at 925.9 ps and the ECO revision at
-892.9 ps. The ECO revision keeps the base's ports, pin positions, macros, power
-grid and clock tree, and the chip sees the same abstract. ``make handoff``
-builds these views of the base revision from its routed database into
-``build/flow/handoff``:
+``make handoff`` builds the views of each revision from its routed database, the
+base into ``build/flow/handoff`` and the ECO revision into ``build/eco/handoff``:
 
-- GDS and LEF,
-- Liberty timing views for each sign-off corner, written from a constraint set
-  without the driving-cell lines,
+- GDS, and an abstract LEF that blocks M1 to M8 and leaves the M9 supply pins open,
+- a Liberty timing view at the slow, typical and fast corner, each written in a
+  session of its own,
 - the Verilog netlist with the scan chains stitched,
-- one SPEF, which serves every corner because the kit has one set of
+- sign-off's SPEF, which serves every corner because the kit has one set of
   extraction rules,
-- the SDC for the ``func`` and ``shift`` modes.
+- the SDC of each mode at each corner (``daisy_lfe_func_slow.sdc`` and so on).
 
-The ECO revision has no routed database yet, so its views are not built.
+The hand-off SDC stands alone. It is plain SDC in ps, with every port delay as a
+number from the ideal clock edge (Port timing above), ``scan_en`` and
+``test_mode`` held at 0 in the ``func`` files, and nothing sourced. It is
+written from sign-off's own constraints on the routed block and sign-off's
+parasitics, and ``make check-handoff`` holds it to them: flat timing of the block
+with either set gives the same worst setup and hold slack at every port, in both
+modes and at every corner, to within 0.001 ps.
 
-The ``func`` SDC takes its port delays from the mean clock arrival through the
-``at_mean_arrival`` procedure of the sign-off command's ``sdc.tcl``, which it
-sources, and holds ``scan_en`` and ``test_mode`` at 0 only when the environment
-sets ``SIGNOFF_MODE``. A chip flow that reads it must provide both, or replace
-those lines with its own.
+The Liberty views are written without the ports' driving cells, because the view
+would otherwise count the driving cell into every arc of its port. Their delay
+arcs carry no derate, while their setup and hold values already hold the block's
+derated internal paths. The chip must therefore apply its own OCV derates to the
+views as it does to its cells. A view left out of the derates reads outputs up to
+34 ps more optimistic than the flat block.
 
-The runs table in ``runs/`` gives the sign-off figures of each revision,
-including the round-by-round ECO table of WNS, TNS, hold and instances touched.
+``make check-handoff`` times each view in a small top with the same hand-off SDC
+as the flat block, at every port of every interface, and compares the two. The
+difference is the view's slack less the flat slack, and it was the same in both
+revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - setup, worst port
+     - hold, worst port
+   * - slow
+     - -10.2 ps (``ahb_haddr[3]``)
+     - -16.3 ps (``ahb_haddr[3]``)
+   * - typical
+     - -6.8 ps (``ahb_haddr[3]``)
+     - -11.5 ps (``ahb_haddr[2]``)
+   * - fast
+     - -5.2 ps (``ahb_haddr[3]``)
+     - -8.6 ps (``ahb_haddr[4]``)
+
+So the views are pessimistic. The largest difference comes from the timer that
+writes them, which reads the AO32x1 cells behind the AHB and ingress inputs 14
+to 16 ps faster than the flat timer on the early side. The view is never more
+than 2.2 ps more optimistic than the flat block (``ahb_hwdata`` hold), and the
+check fails beyond 3 ps optimistic or 20 ps pessimistic. No view has an arc or a
+check between ``clk`` and ``hclk``, and no port is timed against both.
+
+The tightest ports in flat timing with the hand-off SDC are the ingress inputs:
+setup +31.3 ps in the base and +19.8 ps in the ECO revision at the slow corner,
+and hold +7.7 ps and +7.4 ps at the fast corner. Hold at the ingress inputs is
+the first margin that a chip-level clock skew would eat.
+
+The runs table in ``runs/`` gives the sign-off figures of each revision, and the
+README the round-by-round ECO table of WNS, TNS, hold and instances touched.

@@ -249,6 +249,16 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 40,469
      - r12-eco-record.rst
+   * - r13
+     - 3e8ff31
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of c45daf2: both revisions SIGNOFF PASS with the release bars
+     - +31.3 (base), +11.2 (ECO, 892.9 ps)
+     - 0 (sign-off)
+     - +7.2 (sign-off, both)
+     - 0 edges
+     - 0
+     - 40,469
+     - r13-release.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

@@ -27,56 +27,85 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
-The base revision at 925.9 ps is **signed off**: `make signoff` from a clean checkout
-of commit bc8a370 rebuilt the design to GDS and gave SIGNOFF PASS (28 checks, both
-modes, SS, TT and FF), and every project check passed (run r09). The flow's timer now
-reads paths as sign-off does (run r08), and the routed design holds 6,512 hold buffers
-where r07 held 22,456.
+**Release 1.0.** Its sign-off figures come from commit c45daf2 (run r13): a
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
+base to GDS, applied the ECO round, and ran the sign-off command with the release bars
+on both configurations:
 
-The ECO revision at 892.9 ps is **not signed off**. Its sign-off configuration
-(`signoff/daisy_lfe_eco.toml`) and its round (`make eco`, `make check-eco`) are in
-place. The base is built with the 33 ps between the two clocks in hand, and on the
-sign-off parasitics it meets 892.9 ps by 6.8 ps with no failing endpoint. Round 1 took
-on the five endpoints under 10 ps with 86 threshold swaps, 0.09% of the instances (run
-r10). Its first full sign-off passed every check, [frozen] included, with setup +11.2 ps
-and hold +7.2 ps at 892.9 ps, but failed `record`: runs/signoff.csv has no row for the
-ECO configuration until a run with `--record` writes one (run r11). That item stands in
-signoff/pending. `make signoff` does not yet run the ECO, and the hand-off views of both
-revisions and release 1.0 are still to come.
+| revision | clock | sign-off | figures |
+|---|---|---|---|
+| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars, 29 checks | runs/r13-release.rst |
+| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, 30 checks, [frozen] included | runs/r13-release.rst |
+
+The project checks of both revisions then passed (floorplan, slack, SLVT, clocks, scan
+shift and equivalence of both netlists, xprop, check-eco and the hand-off views read
+back), all but the comparison of the Liberty views with flat timing. That one failed
+under the bound of c45daf2, 5 ps either way, because the views read up to 16.3 ps
+pessimistic. 11e59b2 had already replaced that bound by 3 ps optimistic and 20 ps
+pessimistic, and with the rules of 49c2318, which change no input of the layout or of
+either sign-off configuration, `make check-eco` and `make handoff check-handoff` passed
+on r13's build. One `make signoff` from a clean checkout of the released commit has not
+been run (it takes 2.7 hours).
+
+What is closed: both revisions at their own clocks with every target of the
+specification held (table below), the ECO round within its caps, the hand-off views of
+both revisions with their comparison to flat timing, and the integration notes
+(doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
+target of the specification, and signoff/pending is empty.
 
 The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
 touch simulation-only checks, and synthesis gives the same netlist byte for byte. The
-outline follows from its measured synthesis and is now part of the locked limits. The
-figures below come from the runs named in the last column (records in `runs/`).
+clean rebuild of r13 gave the same routed DEF as r09, byte for byte. The figures below
+come from the runs named in the last column (records in `runs/`).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained throughput, biased workload | at least 5 lookups per cycle | 7.55 | bench `+test=workload`, RTL and both netlists |
-| key to partition request, no contention | at most 6 cycles | 5 | bench `+test=latency` |
-| partition result to fill in every cache | at most 5 cycles | 4 | bench `+test=latency` |
-| retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | bench `+test=one_partition` |
-| core clock, base | 925.9 ps, SS, 5% OCV | setup WNS +31.3 ps (sign-off); the flow's timer reads +28.6 ps | r09 |
-| hold | no violation, FF | WNS +7.2 ps (sign-off); the flow's timer reads +7.3 ps | r09 |
-| shift mode | 10 ns | setup +3,853 ps, hold +7.2 ps | r09 |
-| core clock, ECO | 892.9 ps | setup +11.2 ps, hold +7.2 ps after round 1 (86 swaps); all checks but `record` pass, not signed off | r10, r11 |
-| port register skew | 5% of the period about the mean | 26.3 ps of 46.3 ps at SS | r09 |
-| instances | about 82,000 (estimate) | 71,495 synthesized; 97,122 routed (no taps or fill), 6,512 of them hold buffers | r01, r08 |
-| SRAM macros | 24 | 24 | r09 |
-| SLVT share | at most 35% | 9.3% routed | r09, `make check-vt` |
-| outline | goals of the locked limits: 207.10 to 207.19 x 310.72 to 310.82 um, 64,360 to 64,390 um2 | 207.144 x 310.770 um, 64,374.1 um2 | r09 |
-| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9, 0 router violations | r09 |
-| static IR drop | 3% per rail | 1.30% (9.1 mV) from the block's pins (estimate: RAM power from the specification) | r09 |
-| power | 150 to 250 mW (plan's estimate) | 229.0 mW at TT on the workload, 170.1 mW of it in the RAMs (estimate) | r09 |
-| DRC, LVS | no class beyond a stock block's | 0 beyond a stock block's classes; LVS clean (RAMs as black boxes) | r09 |
-| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | r09 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | r09 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | r09 |
+| target | specification | base, 925.9 ps | ECO revision, 892.9 ps | run |
+|---|---|---|---|---|
+| sustained throughput, biased workload | at least 5 lookups per cycle | 7.55 | 7.55 | bench `+test=workload`, RTL and both netlists |
+| key to partition request, no contention | at most 6 cycles | 5 | 5 | bench `+test=latency` |
+| partition result to fill in every cache | at most 5 cycles | 4 | 4 | bench `+test=latency` |
+| retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | same RTL | bench `+test=one_partition` |
+| core clock | 925.9 ps base, 892.9 ps ECO, SS, 5% OCV | setup WNS +31.3 ps | setup WNS +11.2 ps | r13 |
+| hold | no violation, FF | WNS +7.2 ps | WNS +7.2 ps | r13 |
+| shift mode | 10 ns | setup +3,853 ps, hold +7.2 ps | setup +3,853 ps, hold +7.2 ps | r13 |
+| port register skew | 5% of the period about the mean | 26.3 ps of 46.3 ps at SS | 26.3 ps of 44.6 ps | r13 |
+| ECO change | at most 4 rounds, 6% of instances touched, no new flops | | 1 round, 86 cells swapped (0.09%), none added, removed or moved | r10, r13 |
+| instances | about 82,000 (estimate) | 71,495 synthesized; 97,122 routed (no taps or fill), 6,512 of them hold buffers | 97,122 | r01, r08 |
+| SRAM macros | 24 | 24 | 24, unmoved | r13 |
+| SLVT share | at most 35% | 9.3% (9,003 cells) | 9.3% (9,079 cells) | `make check-vt`, `make check-eco` |
+| outline | goals of the locked limits: 207.10 to 207.19 x 310.72 to 310.82 um, 64,360 to 64,390 um2 | 207.144 x 310.770 um, 64,374.1 um2 | the same | r13 |
+| signal layers | M1 to M7, power on M8 and M9 | signals on M2 to M7, supply pins on M9, 0 router violations | the same wires | r13 |
+| static IR drop | 3% per rail | 1.30% (9.1 mV) | 1.34% (9.4 mV) | r13 (RAM power from the specification, at 1.12 GHz) |
+| power | 150 to 250 mW (plan's estimate) | 229.0 mW at TT on the workload, 170.1 mW in the RAMs | 233.9 mW, 172.8 mW in the RAMs | r13 (estimate) |
+| DRC, LVS | no class beyond a stock block's | 0 beyond a stock block's classes; LVS clean (RAMs as black boxes) | the same | r13 |
+| scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | shift simulation passes on the ECO netlist | r13 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r13 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | the same | r13 |
 
-CI proves the routed netlist equal to the RTL, and `make equiv-planted` shows the same
-job rejecting a copy with one inverted gate. From a clean clone of 8d8b500 with no
-`HOME`, CI passed all 12 steps in 15.7 minutes (the aim is 30): the function sign-off
-runs beside placement and the early sign-off beside routing, on the seven cores that
-the flow leaves free.
+### ECO rounds
+
+The ECO revision is the routed base with one round of threshold swaps (`make eco`).
+A round times its database on sign-off's parasitics with OpenSTA at 892.9 ps, moves
+the cells of every path under 10 ps of slack one threshold faster within the SLVT and
+6% caps, and leaves cells with under 10 ps of hold alone. Swapped cells keep their
+footprint and place, so no wire changes.
+
+| round | run | setup WNS, SS | TNS, SS | hold WNS, FF | touched in round | touched in total | SLVT | equivalence | sign-off |
+|---|---|---|---|---|---|---|---|---|---|
+| base at 892.9 ps | r10 | +6.8 ps (OpenSTA) | 0 | +7.2 ps | | | 9.3% | | |
+| 1 | r10, r11, r12, r13 | +11.2 ps | 0 | +7.2 ps | 86 (0.09%) | 86 (0.09%) of 97,122 | 9.3% | equal to the RTL (`make check-eco` and sign-off's equiv) | SIGNOFF PASS (r13, release bars) |
+| trial at 870 ps, not a round | r10 | +0.43 ps at 870 ps (OpenSTA), from -16.1 | 0, from -343 ps | not timed | 859 (0.88%) | | 10.0% | equal to the RTL (`make check-eco`) | not run |
+
+No round failed. The trial showed how far the same method reaches: it closed a 16.1
+ps miss at 870 ps on 53 endpoints.
+
+CI builds the base from a clean clone, proves its netlist equal to the RTL, extracts
+it with the flow's own rules, runs ECO round 1 at 892.9 ps on that extraction, and
+checks the round against its caps and the RTL. It leaves both sign-off runs, the ECO
+round on sign-off's parasitics and the hand-off to `make signoff`. From a clean clone of
+49c2318 with no `HOME`, on seven cores beside r13, CI passed all 15 steps in 24.8
+minutes. On the flow's
+own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
+(0.51%) where the round on sign-off's parasitics swaps 86.
 
 ## Known weaknesses
 
@@ -100,9 +129,13 @@ the flow leaves free.
   on scan inputs and register-to-register paths, and the scan chains still cross clock
   leaves where a chain moves on. We have not checked how many of those buffers the routed
   design still needs.
-- The hand-off views are built and read back by `make handoff check-handoff`, but the
-  Liberty views have not been compared with flat timing of the block, and the timing
-  model leaves out the clk to hclk bounds.
+- The Liberty views are pessimistic against flat timing of the block by up to 10.2 ps
+  of setup and 16.3 ps of hold at the slow corner, at the AHB inputs. The timer that
+  writes them reads some input cells 14 to 16 ps faster than OpenSTA on the early side,
+  and on the later layouts it also read setup 6 to 9 ps apart from OpenSTA on the same
+  parasitics. We have not found the cause, so the ECO and the view comparison time with
+  OpenSTA (tools/README.rst). The views carry no derate on their delay arcs, so the chip
+  must derate them as its own cells (doc/integration.rst).
 - The equivalence job gives no answer, rather than a clean 'not equal', on a fault in a
   register with no reset (tools/README.rst).
 
@@ -141,11 +174,13 @@ make equiv            # the last netlist of the flow against the RTL
 make equiv-planted    # the same job must reject a copy with one inverted gate
 make xprop            # four-state reset check of the control outputs
 make model            # the Murphi models (outside CI)
-make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of the routed block
-make check-handoff    # the hand-off views read back and held to the RTL and the layout
-make signoff          # from the RTL to GDS, the whole sign-off, then every project check
+make signoff          # RTL to GDS, sign-off of the base, the ECO round, sign-off of the
+                      # ECO revision, then every project check of both
 make eco              # one timing ECO round at 892.9 ps on the routed base (ECO_ROUND=N for later ones)
 make check-eco        # instances touched, RAMs, power grid, SLVT and equivalence of the ECO
+make flow-parasitics  # the flow's own extraction of the routed base, for an ECO round in CI
+make handoff          # GDS, LEF, Liberty, netlist, SPEF and standalone SDC of both revisions
+make check-handoff    # the views read back, the SDC against sign-off's, the views against flat timing
 ```
 
 `.ci/run` is what CI runs on every landing.

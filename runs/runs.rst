@@ -264,3 +264,57 @@ and the uncertainties of the specification; hold is at the fast corner.
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO
 revision in r12. Later sign-off runs are
 held to within 2% of them.
+
+ECO rounds
+----------
+
+The ECO revision at 892.9 ps, round by round. Setup is at the slow corner and hold at
+the fast corner, both on sign-off's parasitics. Instances touched count every added,
+removed, resized, swapped or moved instance against the 97,146 of the base (taps,
+fill and decaps left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - runs
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - touched in the round
+     - touched in total
+     - SLVT
+     - equivalence
+     - sign-off
+   * - base
+     - r10
+     - +6.8 (OpenSTA)
+     - 0
+     - +7.2
+     - none
+     - none
+     - 9.3%
+     - equal to the RTL (r09)
+     - not a revision
+   * - 1
+     - r10, r11, r12, r13
+     - +11.2
+     - 0
+     - +7.2
+     - 86 (0.09%)
+     - 86 (0.09%)
+     - 9.3%
+     - equal to the RTL (check-eco and sign-off's equiv)
+     - SIGNOFF PASS with the release bars (r13)
+   * - trial at 870 ps, not a round
+     - r10
+     - +0.43 at 870 ps, from -16.1
+     - 0, from -343
+     - not timed
+     - 859 (0.88%)
+     - not applicable
+     - 10.0%
+     - equal to the RTL (check-eco)
+     - not run
+
+No round failed, and one round was enough.

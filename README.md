@@ -102,8 +102,7 @@ CI builds the base from a clean clone, proves its netlist equal to the RTL, extr
 it with the flow's own rules, runs ECO round 1 at 892.9 ps on that extraction, and
 checks the round against its caps and the RTL. It leaves both sign-off runs, the ECO
 round on sign-off's parasitics and the hand-off to `make signoff`. From a clean clone of
-49c2318 with no `HOME`, on seven cores beside r13, CI passed all 15 steps in 24.8
-minutes. On the flow's
+d82d614 with no `HOME`, CI passed all 15 steps in 20.6 minutes (the aim is 30). On the flow's
 own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
 (0.51%) where the round on sign-off's parasitics swaps 86.
 

@@ -18,6 +18,19 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null) $(shell laypnr -version 
 # HOOKS
 export POST_READ_TCL := $(CURDIR)/tools/hooks/post_read.tcl
 export POST_PLACE_TCL := $(CURDIR)/tools/hooks/post_place.tcl
+export PRE_VIEWS_TCL := $(CURDIR)/tools/hooks/pre_views.tcl
+
+# The router's timer against sign-off's on the same parasitics (make timer-agreement):
+# the hook under test, and the session's command.
+AGREEMENT_HOOK ?= $(CURDIR)/tools/hooks/post_read_separate_inputs.tcl
+FLOW_TIMER := $(PIN) laypnr -threads $(THREADS) -exit
+
+# A new build may time the inputs of a gate one by one, as sign-off does. The released
+# base takes the default.
+TIMER_INPUTS ?= joint
+ifeq ($(TIMER_INPUTS),separate)
+export POST_READ_TCL := $(CURDIR)/tools/hooks/post_read_separate_inputs.tcl
+endif
 
 # EQUIVALENCE
 EQUIV := $(PIN) python3 tools/equiv.py

@@ -426,14 +426,11 @@ spef_name = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # the 2.5 ns of hclk.
 HANDOFF_SDC_BOUND := 0.01
 
-# The views are held to flat timing of the block at every port. A view that reads more
-# slack than the block hides a miss from the chip, so it may read at most 3 ps above,
-# under half the hold uncertainty. The views come within 2.6 ps of the router's own flat
-# timing, but the router's timer reads the paths behind some AHB and ingress inputs up
-# to 16.4 ps more pessimistically than sign-off's timer, and the views follow it, so
-# they may read up to 20 ps below.
-HANDOFF_VIEW_ABOVE := 3
-HANDOFF_VIEW_BELOW := 20
+# The views are held to flat timing of the block at every port, 5 ps either way. A view
+# that reads more slack than the block hides a miss from the chip, and one that reads
+# less makes the chip add buffers that no path needs.
+HANDOFF_VIEW_ABOVE := 5
+HANDOFF_VIEW_BELOW := 5
 
 # In each folder, for a mode $(6) and a corner $(7): sign-off's constraints as the
 # timer reads them, with the clock arrivals at their reference registers and the slack
@@ -472,7 +469,8 @@ $(3)/work/views_$(6).sdc: $(3)/$(DESIGN_NAME)_func_$(6).sdc
 	{ echo "# $$< without the driving cells, for the timing views"; grep -v '^set_driving_cell' $$<; } > $$@
 
 $(3)/$(DESIGN_NAME)_$(6).lib $(if $(filter slow,$(6)),$(3)/$(DESIGN_NAME).v $(3)/$(DESIGN_NAME).lef) &: \
-  $(2)/final.gds $(3)/work/views_$(6).sdc $(4)/$(call spef_name,$(6)).spef flow/common.tcl flow/handoff.tcl
+  $(2)/final.gds $(3)/work/views_$(6).sdc $(4)/$(call spef_name,$(6)).spef flow/common.tcl flow/handoff.tcl \
+  $(PRE_VIEWS_TCL)
 	HANDOFF_CORNER=$(6) HANDOFF_DIR=$(abspath $(3)) RESULTS_DIR=$(abspath $(2)) SDC_FILE=$(3)/work/views_$(6).sdc \
 	  HANDOFF_SPEF=$(4)/$(call spef_name,$(6)).spef $(PNR) flow/handoff.tcl \
 	  > $(3)/work/views_$(6).log 2>&1 || { tail -20 $(3)/work/views_$(6).log; exit 1; }
@@ -577,3 +575,4 @@ FORCE:
 include scripts/scan.mk
 include scripts/equiv_planted.mk
 include formal/model.mk
+include scripts/timer.mk

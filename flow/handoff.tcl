@@ -13,6 +13,7 @@ read_db $results/final.odb
 # TIMING VIEW
 # The view is timed on sign-off's parasitics, as the hand-off constraints are.
 read_timing_propagated [list read_spef $::env(HANDOFF_SPEF)]
+run_hook PRE_VIEWS_TCL
 write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 
 # VIEWS COMMON TO EVERY CORNER

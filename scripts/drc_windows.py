@@ -8,10 +8,10 @@ import sys
 import klayout.db as db
 
 # Sign-off's drc checks a sample of the die's windows, each streamed on its own with the
-# cells and wires that touch it. Its window is told by the first two via layers, whose
-# shapes stand inside the window or the cells beside its edge.
-VIA_LAYERS = [(21, 0), (25, 0)]
-BOUNDARY = (235, 0)
+# cells and wires that touch it. A window is told by its via shapes, which stand inside
+# it or in the cells beside its edge. Vias of the long supply straps reach along a whole
+# stripe, so a layer whose shapes span more than a window and a half is not read.
+VIA_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
 
 
 def window_of(path, columns, rows, width, height):
@@ -27,6 +27,8 @@ def window_of(path, columns, rows, width, height):
         if region.is_empty():
             continue
         box = region.bbox().to_dtype(layout.dbu)
+        if box.width() > 1.5 * width / columns or box.height() > 1.5 * height / rows:
+            continue
         column = math.floor(box.center().x / (width / columns))
         row = math.floor(box.center().y / (height / rows))
         found.add((column, row))
@@ -37,10 +39,9 @@ def window_of(path, columns, rows, width, height):
 
 def drc_result(folder):
     report = json.loads((folder / "report.json").read_text())
-    for check in report["checks"]:
-        if check["name"] == "drc":
-            return check["status"]
-    raise SystemExit(f"drc_windows: {folder}/report.json holds no drc check")
+    if "drc" not in report.get("checks", {}):
+        raise SystemExit(f"drc_windows: {folder}/report.json holds no drc check")
+    return report["checks"]["drc"]["status"]
 
 
 def main():

@@ -62,7 +62,13 @@ module daisy_lfe_tb;
   localparam int AHB_HUNG = 3;
   localparam int AHB_ANY = 4;
   localparam int AHB_HANG_LIMIT = 400;
-  localparam int CLK_READ_WAIT_LIMIT = 12;
+  localparam int CLK_READ_WAIT_LIMIT = 7;
+  localparam int CLK_IN_RESET_RISE_LIMIT = 3;     // hclk edges after the clk domain's first reset edge
+  localparam int LINK_READY_LIMIT = 9;            // hclk edges after the first that samples hresetn high
+  localparam int COMMIT_PENDING_LIMIT = 5;        // hclk edges after the COMMIT data phase
+  // A STATUS read shows what the edge before it left, so a bound of N edges after the COMMIT
+  // data phase takes N + 2 back-to-back reads.
+  localparam int COMMIT_PENDING_READS = COMMIT_PENDING_LIMIT + 2;
 
   localparam logic [1:0] HTRANS_IDLE = 2'b00;
   localparam logic [1:0] HTRANS_BUSY = 2'b01;
@@ -988,7 +994,7 @@ module daisy_lfe_tb;
   task automatic commit_table(input int version);
     program_table(version);
     commit_write(version, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
   endtask
 
   task automatic bring_up(input int version);
@@ -1685,14 +1691,14 @@ module daisy_lfe_tb;
     program_table(1);
     crowd_movers(120);
     commit_write(1, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     settle_epoch(2, 20);
     poll_status(STATUS_SWEEP_ACTIVE, 1'b1, 4);
 
     // a commit during the sweep is staged and acknowledged at once
     program_table(2);
     commit_write(2, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     read_epoch(epoch, staged);
     if (epoch != 2 || !staged) fail($sformatf("commit during a sweep: EPOCH %0d staged %0d", epoch, staged));
 
@@ -1748,7 +1754,7 @@ module daisy_lfe_tb;
     bit staged;
     logic [31:0] data;
 
-    // CLK_IN_RESET rises within 4 hclk cycles of the reset and is stretched
+    // CLK_IN_RESET rises within 3 hclk cycles of the reset and is stretched
     repeat (8) @(negedge hclk);
     poll_status(STATUS_CLK_IN_RESET, 1'b0, 200);
     reg_read(REG_STATUS, data, AHB_OKAY);
@@ -1796,6 +1802,38 @@ module daisy_lfe_tb;
     edge_after(1'b1, 3, view_end, earliest);
   endtask
 
+  // Called before the clk domain enters reset, or at the falling clk edge after its first reset
+  // edge. STATUS is read in every cycle, and the first read that shows CLK_IN_RESET must be
+  // sampled no later than the edge after the bound, since a read shows what the edge before left.
+  task automatic check_clk_in_reset_rise();
+    realtime reset_edge;
+    realtime latest;
+    realtime sampled;
+    realtime first_seen;
+    logic [31:0] data;
+    int status;
+    int waits;
+    while (!in_reset) @(cycle_done);
+    reset_edge = $realtime - clk_half_ns;
+    first_seen = -1.0;
+    fork
+      edge_after(1'b1, CLK_IN_RESET_RISE_LIMIT + 1, reset_edge, latest);
+      begin
+        ahb_align();
+        for (int i = 0; i < CLK_IN_RESET_RISE_LIMIT + 2 && first_seen < 0.0; i++) begin
+          sampled = $realtime + HCLK_HALF_NS;
+          ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+          if (status != AHB_OKAY || waits != 0) fail($sformatf("STATUS read after rst_n: %s", status_name(status)));
+          if (data[STATUS_CLK_IN_RESET]) first_seen = sampled;
+        end
+      end
+    join
+    if (first_seen < 0.0 || first_seen > latest) begin
+      fail($sformatf("CLK_IN_RESET not shown within %0d hclk cycles of the reset edge at %0.3f ns",
+                     CLK_IN_RESET_RISE_LIMIT, reset_edge));
+    end
+  endtask
+
   // STATUS in every cycle from the first edge that samples hresetn high, giving the edge that
   // sampled the first read with LINK_READY
   task automatic poll_link_ready(output realtime first_ready);
@@ -1804,7 +1842,7 @@ module daisy_lfe_tb;
     int waits;
     realtime sampled;
     first_ready = -1.0;
-    for (int i = 0; i < 18 && first_ready < 0.0; i++) begin
+    for (int i = 0; i < LINK_READY_LIMIT + 2 && first_ready < 0.0; i++) begin
       sampled = $realtime + HCLK_HALF_NS;
       ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
       if (status != AHB_OKAY || waits != 0) begin
@@ -1888,10 +1926,10 @@ module daisy_lfe_tb;
     wait_sweep_done();
     program_table(1);
     commit_write(1, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     program_table(2);
     commit_write(2, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     read_epoch(epoch, staged);
     if (!staged) fail("rst_n mid-commit: no commit staged");
     program_table(3);
@@ -1918,7 +1956,7 @@ module daisy_lfe_tb;
       pulse_rst_n(80);
       begin
         wait_clk_reset_entered();
-        poll_status(STATUS_CLK_IN_RESET, 1'b1, 4);
+        check_clk_in_reset_rise();
         reg_read(REG_EPOCH, data, AHB_ERROR);
         reg_read(REG_LOOKUPS + 12'h4, data, AHB_ERROR);
         reg_write(REG_COMMIT, 32'h1, AHB_ERROR);
@@ -1952,7 +1990,7 @@ module daisy_lfe_tb;
     ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * 5), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
     count_after = lookups[5];
     if (status != AHB_OKAY) fail($sformatf("counter read first after hresetn: %s", status_name(status)));
-    if (waits > 16 + CLK_READ_WAIT_LIMIT) fail($sformatf("counter read first after hresetn waited %0d cycles", waits));
+    if (waits > LINK_READY_LIMIT + CLK_READ_WAIT_LIMIT) fail($sformatf("counter read first after hresetn waited %0d cycles", waits));
     if (data + 4 < 32'(count_before) || data > 32'(count_after)) begin
       fail($sformatf("LOOKUPS[5] reads %0d, between %0d and %0d expected", data, count_before, count_after));
     end
@@ -1993,7 +2031,7 @@ module daisy_lfe_tb;
     // rewritten after the reset, and the pending one is cancelled.
     program_table(1);
     commit_write(1, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     read_epoch(epoch, staged);
     if (epoch != 2 || !staged) fail($sformatf("hresetn mid-commit: EPOCH %0d staged %0d", epoch, staged));
     program_table(3);
@@ -2129,7 +2167,7 @@ module daisy_lfe_tb;
       pulse_rst_n(1);
       wait_clk_reset_entered();
       if (k % 2 == 1) begin
-        poll_status(STATUS_CLK_IN_RESET, 1'b1, 8);
+        check_clk_in_reset_rise();
         poll_status(STATUS_CLK_IN_RESET, 1'b0, 200);
         repeat (k / 2 % 3) @(negedge hclk);
         ahb_transfer(1'b0, REG_LOOKUPS + 12'h4, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
@@ -2173,7 +2211,7 @@ module daisy_lfe_tb;
         fail($sformatf("resets: LOOKUPS[%0d] first after hresetn round %0d: %s %0d, expected %0d", k, k,
                        status_name(status), data, lookups[k]));
       end
-      if (waits > 16 + CLK_READ_WAIT_LIMIT) fail($sformatf("resets: read after hresetn waited %0d cycles", waits));
+      if (waits > LINK_READY_LIMIT + CLK_READ_WAIT_LIMIT) fail($sformatf("resets: read after hresetn waited %0d cycles", waits));
       if (k % 2 == 1) begin
         settle_epoch(expected_epoch + 1, 200);
         wait_sweep_done();
@@ -2182,7 +2220,7 @@ module daisy_lfe_tb;
 
     // LINK_READY AFTER ONE-CYCLE HRESETN PULSES AT EIGHT PHASES
     // A STATUS read shows LINK_READY as an earlier edge set it, so the first read that shows
-    // it must be sampled after the earliest edge, and within 16 cycles of the release.
+    // it must be sampled after the earliest edge, and within LINK_READY_LIMIT cycles of the release.
     for (int k = 0; k < 8; k++) begin
       pulse_hresetn_at_phase(k);
       fork
@@ -2190,7 +2228,7 @@ module daisy_lfe_tb;
         poll_link_ready(ready_seen);
       join
       if (ready_seen < 0.0) begin
-        fail($sformatf("resets: LINK_READY not set within 16 hclk cycles of hresetn, round %0d", k));
+        fail($sformatf("resets: LINK_READY not set within %0d hclk cycles of hresetn, round %0d", LINK_READY_LIMIT, k));
       end
       else if (ready_seen <= ready_earliest) begin
         fail($sformatf("resets: STATUS sampled at %0.3f ns shows LINK_READY set before %0.3f ns, round %0d",
@@ -2380,9 +2418,9 @@ module daisy_lfe_tb;
     // writes to BOUND and COMMIT while a commit is pending
     program_table(1);
     commit_write(1, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     commit_write(1, AHB_OKAY);
-    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, COMMIT_PENDING_READS);
     program_table(2);
     commit_write(2, AHB_OKAY);
     reg_read(REG_STATUS, data, AHB_OKAY);

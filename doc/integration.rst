@@ -84,7 +84,11 @@ Software
 
 At power-up and after every ``rst_n``:
 
-1. Wait until STATUS.CLK_IN_RESET reads 0.
+1. Wait until STATUS.CLK_IN_RESET reads 0. CLK_IN_RESET rises only up to 5
+   ``hclk`` cycles after ``rst_n`` falls, so software that asserts ``rst_n``
+   itself must first see CLK_IN_RESET at 1, or let those 5 cycles pass, before
+   it takes a 0 as the end of the reset. It reads 0 again within 9 ``hclk``
+   cycles of the clk domain's last reset cycle.
 2. Write the seven boundaries (BOUND_LO and BOUND_HI). The shadow keeps its
    values through either reset, and after ``rst_n`` alone this step may be
    skipped.
@@ -94,9 +98,19 @@ At power-up and after every ``rst_n``:
 
 To update the table, write the boundaries while COMMIT_PENDING reads 0, then
 write COMMIT. A write to the boundaries or to COMMIT while a commit is pending
-ends with ERROR. Software therefore polls STATUS first. After ``hresetn``
-alone, COMMIT_PENDING reads 0 even if a commit was pending. Read EPOCH to learn
+ends with ERROR. Software therefore polls STATUS first. COMMIT_PENDING clears
+within 5 ``hclk`` cycles of the COMMIT write, or of the staged commit's apply
+when one was already waiting for a sweep. After ``hresetn`` alone,
+COMMIT_PENDING reads 0 even if a commit was pending. Read EPOCH to learn
 whether that commit was applied or staged, and commit again if it was not.
+
+The bus itself waits for the clk side, so no software delay is needed after
+``hresetn``. The first access to COMMIT or to a RO clk register after it holds
+``ahb_hreadyout`` low until LINK_READY, which is set within 9 ``hclk`` cycles.
+A read of a RO clk register then has at most 7 wait states, so a bus time-out
+must allow at least 16 wait states for that first access. These figures hold
+with a synchronizer resolving one cycle late, and the interface document gives
+them with the events they are counted from.
 
 Table partitions (east)
 -----------------------

@@ -770,17 +770,46 @@ gives the response.
    * - read or write of ID, CONFIG, STATUS, BOUND
      - OKAY with no wait state
 
-Bounds that the testbench may use as time-outs, while ``clk`` runs:
+The bounds below hold while ``clk`` runs, and the testbench may use them as
+time-outs. Each counts ``hclk`` edges after the event, so that "within 3" means
+that the flag has its new value after the third edge and a STATUS read sampled
+at the fourth edge shows it. They also hold when any synchronizer resolves a
+change one cycle late (specification, Crossings).
 
-- A read of a RO clk register with LINK_READY at 1 and the clk domain out of
-  reset has at most 12 wait states (typically 4 to 6).
-- LINK_READY is 1 within 16 ``hclk`` cycles of the first edge at which
-  ``hresetn`` is sampled high, provided the clk domain is out of reset.
-- With no commit staged, COMMIT_PENDING clears within 16 ``hclk`` cycles of the
-  COMMIT write. With one staged, it clears within 16 ``hclk`` cycles of the end
-  of the running sweep.
-- CLK_IN_RESET is 1 within 4 ``hclk`` cycles of the clk domain entering reset
-  and 0 within 16 ``hclk`` cycles of it leaving reset.
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45 10
+
+   * - flag or access
+     - counted from
+     - bound
+   * - CLK_IN_RESET is 1
+     - the first reset edge of the clk domain (k + 2 below)
+     - 3
+   * - CLK_IN_RESET is 1
+     - ``rst_n`` falling, if it stays low until a ``clk`` edge samples it
+     - 5
+   * - CLK_IN_RESET is 0
+     - the last reset edge of the clk domain (m + 1 below)
+     - 9
+   * - LINK_READY is 1
+     - the first edge at which ``hresetn`` is sampled high
+     - 9
+   * - COMMIT_PENDING is 0, no commit staged
+     - the edge that ends the data phase of the COMMIT write
+     - 5
+   * - COMMIT_PENDING is 0, one commit staged
+     - the ``clk`` edge that applies the staged commit, one cycle after the
+       running sweep ends
+     - 5
+   * - wait states of a read of a RO clk register, with LINK_READY at 1 and
+       the clk domain out of reset
+     - the address phase
+     - 7
+
+Until CLK_IN_RESET has risen, STATUS still shows the clk domain as running. A
+read of STATUS within 5 ``hclk`` cycles of ``rst_n`` falling can therefore
+show CLK_IN_RESET at 0 although the reset is on its way.
 
 Counters
 ~~~~~~~~

@@ -464,6 +464,64 @@ has been seen high and then low. Until then the clk side would not react to a
 toggle. The wait keeps the first access after ``hresetn`` from being swallowed
 (second review, case 1).
 
+We assume that a synchronizer whose input changes close to its clock edge may
+pass the change one cycle late, and never two. The message model (Protocol
+models) gives each synchronizer of the crossings that choice at every edge
+where its input has just changed: ``lfe_reset_sync`` on ``rst_n``, the
+``hresetn`` flag and both request toggles into ``clk``, and CLK_IN_RESET, the
+``hresetn`` view and both acknowledges into ``hclk``. It proves each bound of
+the interface document with and without late resolution, and with late
+resolution it finds a counterexample to each bound one ``hclk`` cycle tighter.
+The bounds are counted in ``hclk`` edges after the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - bound
+     - on time
+     - one cycle late
+     - one tighter, late
+   * - CLK_IN_RESET 1 after the first reset edge of the clk domain
+     - 2
+     - 3
+     - fails
+   * - CLK_IN_RESET 1 after ``rst_n`` falls
+     - 4
+     - 5
+     - fails
+   * - CLK_IN_RESET 0 after the last reset edge
+     - 8
+     - 9
+     - fails
+   * - LINK_READY after the first edge that samples ``hresetn`` high
+     - 7
+     - 9
+     - fails
+   * - COMMIT_PENDING clear after the COMMIT data phase, or after a staged
+       commit is applied
+     - 4
+     - 5
+     - fails
+   * - wait states of a read of a RO clk register
+     - 6
+     - 7
+     - fails
+
+A bound of 4 cycles for CLK_IN_RESET holds from the first reset edge, but not
+from ``rst_n`` falling. The model's counterexample has ``rst_n`` fall just
+before an ``hclk`` edge, ``clk`` at two edges per ``hclk`` period, the reset
+edge three ``clk`` edges later, and the ``hclk`` synchronizer taking
+CLK_IN_RESET one edge late, so the flag is 1 only after the fifth edge.
+
+The model lets ``clk`` make two or three edges per ``hclk`` period, which
+includes the real ratio of 2.7 to 2.8. The bounds therefore hold at the real
+ratio, but they are shown to be tight only at the model's. The testbench has no
+metastability and checks the figures of the interface document. Set to the
+on-time figures, its resets, commit, registers, workload and latency runs pass
+as well, and in ``+test=resets`` CLK_IN_RESET meets its figure of 2 with no
+margin.
+
 Resets
 ~~~~~~
 
@@ -855,16 +913,22 @@ does not expect is an error in both models.
 Message model
 ~~~~~~~~~~~~~
 
-The message model (``formal/lfe_link.m``) holds the hclk side's data phase for
-COMMIT, boundary writes and one counter read, the request toggles and their
-acknowledges with the received references on both sides, COMMIT_PENDING,
-LINK_READY, the staged commit, a sweep, the apply, TABLE_READY, the
-CLK_IN_RESET stretch and the clk side's view of ``hresetn``. It has seven
-two-flop synchronizers, whose first flop may resolve one receiving edge late
-when its input has just changed. ``clk`` makes two or three edges per ``hclk``
-period in any order (the real ratio is 2.7 to 2.8). ``rst_n`` comes as a
-one-cycle pulse at any ``clk`` edge and ``hresetn`` as a one-cycle pulse
-released in step with ``hclk``, at most two pulses per trace. Every toggle
+The message model (``formal/lfe_link.m``) follows the RTL of the register
+block's crossings edge by edge on both clocks. It holds the hclk side's
+address and data phases for COMMIT, boundary writes and one counter read, the
+wait for LINK_READY, the request toggles and their acknowledges with the
+received references on both sides, the flop that sends ``hresetn`` to the clk
+side, COMMIT_PENDING, LINK_READY with its settle cycles, the staged commit, a
+sweep, the apply, TABLE_READY, the CLK_IN_RESET stretch with the late clearing
+of the acknowledge toggles, the clk side's view of ``hresetn``, and the two
+cycles of the counter read pipeline. It has eight two-flop synchronizers, and
+the constant ``LATE_RESOLUTION`` lets the first flop of each resolve one
+receiving edge late when its input has just changed. ``clk`` makes two or three
+edges per ``hclk`` period in any order (the real ratio is 2.7 to 2.8).
+``rst_n`` falls between any two edges and rises once the first flop of
+``lfe_reset_sync`` has taken it, so the clk domain is in reset for one cycle,
+or two when the release resolves late. ``hresetn`` comes as a one-cycle pulse
+released in step with ``hclk``. A trace has at most two pulses. Every toggle
 change carries a stamp that tells a software issue from a reset, so a phantom
 or doubled commit or read is caught.
 
@@ -889,15 +953,28 @@ or doubled commit or read is caught.
    * - a staged commit is applied
      - holds
 
-The final run explored 4,138,659 states in 113 s with no error. A COMMIT that
+With late resolution the run explores 6,144,666 states in 194 s on two threads
+with no error. A COMMIT that
 completed OKAY is lost only if ``hresetn`` comes before the clk side has copied
 it, or ``rst_n`` comes before it is applied. Nothing else loses a commit, and
 no reset creates or repeats one.
 
 The model left out data values (it tracks only whether the shadow was written),
-AHB pipelining and the shape of ERROR, the hclk-only registers, resets held
-longer than one cycle, more than two pulses in one trace, clock ratios outside
-two to three edges, and sweeps longer than two cycles.
+AHB pipelining and the shape of ERROR, the hclk-only registers, the
+SWEEP_ACTIVE and TABLE_READY synchronizers, which nothing in the model reads,
+resets held longer than the model's, more than two pulses in one trace, clock
+ratios outside two to three edges, and sweeps longer than two cycles.
+
+Each crossing bound (Crossings) is an invariant over a timer of ``hclk`` edges
+with its bound as a constant. ``CHECKED_BOUND`` selects the one timer that runs,
+because all six together multiply the state space, and the liveness checks run
+only with no bound selected. ``make model`` runs the model once with late
+resolution and no bound, and then 18 bound cases: each bound at its stated value
+with and without late resolution, which must pass, and one cycle tighter with
+late resolution, which must fail on that bound's invariant. On two threads a
+case with late resolution takes 6.2 to 9.4 million states and 56 to 89 s, one
+without it 0.7 to 0.9 million states and under 10 s, and each tighter case
+stops at its counterexample within a second. The whole target takes 16 minutes.
 
 Crossing rules settled by the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

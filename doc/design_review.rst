@@ -205,3 +205,59 @@ The first review also noted, without a failing case, that the grant loop closes
 with little margin at the ECO clock. Only the head request stays on the loop,
 and it is placed and timed first. That is followed in the synthesis and
 placement run records.
+
+Hand-off review
+---------------
+
+Reading the release 1.0 hand-off as chip integration would gave HO1 to HO5.
+Each is closed at its cause, or stands in the README's known weaknesses with
+its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - HO1
+     - The Liberty views of both revisions read up to 16.3 ps pessimistic on
+       hold and 10.2 ps on setup at the AHB inputs against flat timing of the
+       block, and the comparison's bound had been widened to 20 ps on the
+       pessimistic side. A chip would add hold buffers that no path needs.
+     - medium
+     - The router's timer, which writes the views, times the inputs of a gate
+       that carry one signal as switching together. The views' session now
+       times them one by one, as the chip's timer does, and the bound is 5 ps
+       either way again.
+     - ``make check-handoff``: both revisions within -2.8 to +2.4 ps at every
+       port, mode and corner (run r14)
+   * - HO2
+     - The router's timer read setup 6 to 9 ps apart from sign-off's on the
+       same parasitics of the later layouts (ECO round 1: -0.1 ps against
+       +11.2 ps), and every repair of the base was driven by it.
+     - medium
+     - Same cause as HO1, on the late side: on the ECO revision one OA332x1
+       arc reads 78.5 ps against 67.2 ps. With the inputs timed one by one
+       the timers agree within 0.27 ps. A new build takes that setting
+       (``TIMER_INPUTS=separate``); the released base keeps its own.
+     - ``make timer-agreement`` on both revisions, setup and hold at SS and
+       FF (run r14): the released hook fails on the ECO revision with 11
+       endpoints up to 11.5 ps apart, the new one passes on both
+   * - HO3
+     - The interface's bound for CLK_IN_RESET (1 within 4 ``hclk`` cycles of
+       the clk domain entering reset) failed in 14 of 30 seeds of a model with
+       one cycle of late resolution at a synchronizer, and that model was not
+       in the project.
+     - medium
+     - The crossing model follows the RTL edge by edge and lets any of the
+       eight synchronizers resolve one cycle late. Every crossing bound in
+       the interface specification is now the bound proven so (CLK_IN_RESET 3
+       cycles from the reset edge, 5 from ``rst_n`` falling, 9 to clear;
+       LINK_READY 9; COMMIT_PENDING 5; 7 read wait states).
+     - ``make model``: each bound passes with and without late resolution,
+       and each bound one cycle tighter fails, the old 4 from ``rst_n``
+       included; the bench checks the stated bounds in ``+test=resets``,
+       ``+test=commit`` and ``+test=registers``

@@ -328,32 +328,36 @@ views as it does to its cells. A view left out of the derates reads outputs up t
 
 ``make check-handoff`` times each view in a small top with the same hand-off SDC
 as the flat block, at every port of every interface, and compares the two. The
-difference is the view's slack less the flat slack, and it was the same in both
-revisions:
+difference is the view's slack less the flat slack. It was the same in both
+revisions (run r14), and every port is within the check's bound of 5 ps either
+way:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - corner
-     - setup, worst port
-     - hold, worst port
+     - setup, largest difference
+     - hold, largest difference
    * - slow
-     - -10.2 ps (``ahb_haddr[3]``)
-     - -16.3 ps (``ahb_haddr[3]``)
+     - -2.6 ps (``ahb_hwdata[20]``)
+     - +2.4 ps (``ahb_hwdata[20]``)
    * - typical
-     - -6.8 ps (``ahb_haddr[3]``)
-     - -11.5 ps (``ahb_haddr[2]``)
+     - -2.6 ps (``ahb_hwdata[20]``)
+     - +2.4 ps (``ahb_hwdata[20]``)
    * - fast
-     - -5.2 ps (``ahb_haddr[3]``)
-     - -8.6 ps (``ahb_haddr[4]``)
+     - -2.8 ps (``ahb_hwdata[7]``)
+     - +2.4 ps (``ahb_hwdata[20]``)
 
-So the views are pessimistic. The largest difference comes from the timer that
-writes them, which reads the AO32x1 cells behind the AHB and ingress inputs 14
-to 16 ps faster than the flat timer on the early side. The view is never more
-than 2.2 ps more optimistic than the flat block (``ahb_hwdata`` hold), and the
-check fails beyond 3 ps optimistic or 20 ps pessimistic. No view has an arc or a
-check between ``clk`` and ``hclk``, and no port is timed against both.
+The views are written by the router's timer. By default it times the inputs of a
+gate that carry one signal as switching together, and so read the AO32x1 cells
+behind the AHB and ingress inputs 14 to 16 ps faster on the early side than the
+chip's timer. Release 1.0's views were therefore up to 16.3 ps pessimistic on
+hold and 10.2 ps on setup (``ahb_haddr[3]``, slow corner). The views are now
+written with the inputs timed one by one. The port that reads 2.4 ps optimistic
+on hold has 182.9 ps of hold slack in flat timing at the slow corner and 81.3
+ps at the fast one. No view has an arc or a check between ``clk`` and ``hclk``,
+and no port is timed against both.
 
 The tightest ports in flat timing with the hand-off SDC are the ingress inputs:
 setup +31.3 ps in the base and +19.8 ps in the ECO revision at the slow corner,

@@ -577,3 +577,4 @@ FORCE:
 include scripts/scan.mk
 include scripts/equiv_planted.mk
 include formal/model.mk
+include scripts/hold_removal.mk

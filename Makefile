@@ -72,6 +72,11 @@ export RAM_SETUP_KEEP := 20
 export INPUT_REGISTER_LEAD := 0
 # The flow's timer reads hold as sign-off does, so hold repair aims at zero.
 export HOLD_MARGIN := 0
+# Hold margin of the repair at global route alone, empty for HOLD_MARGIN. At a margin of
+# zero the router's repair there also pads ends that already meet hold (nearly all under
+# 10 ps and half of those up to 20 ps), and a margin just below zero, such as -0.1, leaves
+# them as they are.
+export GROUTE_HOLD_MARGIN ?=
 # Every repair keeps the 33 ps between the base and the ECO clock in hand, since the ECO
 # may touch only 6% of the instances and none of the clock tree.
 export SETUP_MARGIN := 33
@@ -151,8 +156,8 @@ $(SUMS)/cts.sum: FORCE | $(RESULTS_DIR)/placed.odb
 
 $(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
 	$(call input_sum,$(RESULTS_DIR)/cts.def $(FUNC_SDC) flow/common.tcl flow/groute.tcl flow/clock_report.tcl \
-	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTING_ADJUSTMENT) \
-	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(GROUTE_HOLD_MARGIN) $(SETUP_MARGIN) \
+	  $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
 	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \

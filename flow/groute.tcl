@@ -22,7 +22,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(GROUTE_HOLD_MARGIN)] && $::env(GROUTE_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(GROUTE_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 

@@ -250,11 +250,13 @@ foreach name [dict keys $candidates] {
   set taken {}
   lappend ends net:$input_net net:$output_net
   foreach end $ends {
-    if {[dict exists $endpoint_batch $end]} { dict set taken [dict get $endpoint_batch $end] 1 }
+    if {[dict exists $endpoint_batch $end]} {
+      foreach batch [dict get $endpoint_batch $end] { dict set taken $batch 1 }
+    }
   }
   set batch 0
   while {[dict exists $taken $batch]} { incr batch }
-  foreach end $ends { dict set endpoint_batch $end $batch }
+  foreach end $ends { dict lappend endpoint_batch $end $batch }
   dict lappend batches $batch $name
 }
 note exact_buffers [dict size $candidates]

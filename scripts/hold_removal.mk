@@ -19,8 +19,8 @@ REMOVAL_BASE := $(BUILD)/removal
 REMOVAL_DIR := $(REMOVAL_BASE)/$(REMOVAL_REVISION)
 
 # The estimate is meant to read low. On the base it read at most 2.3 ps above the exact
-# re-time on a path through the buffer.
-REMOVAL_MARGIN_PS := 5
+# re-time at the fast corner, and 5.9 ps at the slow one, on a path through the buffer.
+REMOVAL_MARGIN_PS := 10
 REMOVAL_SAMPLE := 100
 
 # TIMER VIEWS

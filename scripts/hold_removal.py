@@ -355,7 +355,7 @@ def census(args):
         by_class = collections.Counter()
         by_stage = collections.Counter()
         crossing = collections.Counter()
-        setup_lost = 0
+        setup_lost = collections.Counter()
         for row in estimate:
             name = row["buffer"]
             method, needed, slack, setup = decisions[name]
@@ -372,7 +372,7 @@ def census(args):
             else:
                 class_of.setdefault(name, kind)
                 if setup < 0:
-                    setup_lost += 1
+                    setup_lost[method] += 1
 
         # Estimate against exact re-time, on every buffer that had both.
         errors = []
@@ -391,7 +391,8 @@ def census(args):
             lines.append(f"  exact minus estimate over {len(errors)} buffers: min {min(errors):+.2f} ps, "
                          f"median {sorted(errors)[len(errors) // 2]:+.2f} ps, max {max(errors):+.2f} ps")
         lines.append(f"  sampled beyond the margin: {len(sampled)}, estimate and exact disagree on {disagree}")
-        lines.append(f"  not needed but setup would fall below zero without them: {setup_lost}")
+        lines.append("  not needed, but setup below zero without them: " + ", ".join(
+            f"{setup_lost[method]} by {method}" for method in ("exact", "estimate")))
         lines.append("  needed by class: " + ", ".join(f"{kind} {by_class[kind]}" for kind in CLASSES))
         lines.append("  crossings by endpoint: " + ", ".join(f"{kind} {count}" for kind, count in sorted(crossing.items())))
         lines.append("  needed by stage: " + ", ".join(f"{label} {by_stage[label]}" for _, label in STAGES)

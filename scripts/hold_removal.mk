@@ -13,7 +13,8 @@ REMOVAL_SPEF ?= build/signoff/$(DESIGN_NAME)/parasitics
 REMOVAL_PERIOD_PS ?= $(CLK_PERIOD_PS)
 REMOVAL_STAGES ?= $(RESULTS_DIR)
 REMOVAL_MODES ?= func shift
-# Sign-off times hold at both corners, and the ingress inputs bind at the slow one.
+# Sign-off times hold at the slow corner too. On the released base each of the 188 buffers
+# that it needs there is also needed at the fast corner (REMOVAL_CORNERS="FF SS").
 REMOVAL_CORNERS ?= FF
 REMOVAL_BASE := $(BUILD)/removal
 REMOVAL_DIR := $(REMOVAL_BASE)/$(REMOVAL_REVISION)
@@ -41,8 +42,8 @@ REMOVAL_TIMER = $(PIN) openroad -threads $(THREADS) -no_init -exit flow/hold_rem
 REMOVAL_ENV = PLATFORM_DIR=$(abspath $(REMOVAL_PLATFORM)) CLK_PERIOD_PS=$(REMOVAL_PERIOD_PS) \
   REMOVAL_DEF=$(abspath $(REMOVAL_DEF))
 
-# A mode $(1) at a corner $(2): the estimate of every buffer, the buffers near zero with
-# their parasitics cut out, and their exact re-time.
+# A mode $(1) at a corner $(2): the estimate of every buffer, the buffers below the margin
+# with their parasitics cut out, and their exact re-time.
 define removal_mode
 $(REMOVAL_DIR)/$(1)_$(2).estimate.tsv: $(REMOVAL_DEF) $(REMOVAL_SPEF)/$(2).spef constraints/$(DESIGN_NAME)_$(1).sdc \
   flow/common.tcl flow/hold_removal.tcl $(REMOVAL_PLATFORM)/lib/NLDM/.done

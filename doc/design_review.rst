@@ -261,3 +261,15 @@ its figure.
        and each bound one cycle tighter fails, the old 4 from ``rst_n``
        included; the bench checks the stated bounds in ``+test=resets``,
        ``+test=commit`` and ``+test=registers``
+   * - HO4
+     - Release 1.0 never checked how many of its 6,512 hold buffers the routed
+       design still needs, 4,089 of them from hold repair at global route.
+     - low
+     - None in the released layouts, which keep their buffers. The cause is
+       the router's last hold repair at global route, which at a margin of
+       zero also pads ends that meet hold. A new build may set
+       ``GROUTE_HOLD_MARGIN=-0.1``: a global-route trial added 115 buffers
+       in place of 4,089, with setup unchanged.
+     - ``make hold-removal`` on both revisions (run r14): 639 and 650 needed
+       at FF in both modes, 610 and 621 of them on input ports, 29 on clock-leaf
+       crossings; ``make hold-removal-planted``

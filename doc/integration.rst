@@ -39,6 +39,24 @@ The 86 swapped cells keep their footprint and their place, so no net changed and
 ECO revision's GDS differs from the base only inside those cells. The ECO revision
 draws slightly more leakage (the power figures are in the README).
 
+Changes from release 1.0 to 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps release 1.0's RTL, netlists, layouts and GDS of both
+revisions, byte for byte. What changed for the chip:
+
+- The Liberty views are written with the inputs of each gate timed one by one,
+  as the chip's timer does, and now agree with flat timing of the block within
+  -2.8 and +2.4 ps at every port (Hand-off below). Release 1.0's views were up
+  to 16.3 ps pessimistic on hold at the AHB inputs. Take the new views.
+- The crossing bounds of the register interface were restated as proven with
+  a synchronizer resolving one cycle late (Software below). CLK_IN_RESET may
+  read 0 for up to 5 ``hclk`` cycles after ``rst_n`` falls, where release
+  1.0's document promised 4 cycles from the clk domain's reset. The other
+  bounds became tighter.
+- The hand-off SDC, the abstract, the netlist, the SPEF and the port timing are
+  unchanged.
+
 Clocks
 ------
 

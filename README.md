@@ -47,6 +47,13 @@ either sign-off configuration, `make check-eco` and `make handoff check-handoff`
 on r13's build. One `make signoff` from a clean checkout of the released commit has not
 been run (it takes 2.7 hours).
 
+Release 1.1 is in progress and not marked. It keeps release 1.0's RTL and layouts,
+writes the Liberty views with the inputs of each gate timed one by one, which brings
+them within -2.8 and +2.4 ps of flat timing (r14), restates the crossing bounds of the
+register interface as proven with late synchronizer resolution, and adds the timer
+comparison, the hold-buffer census and sign-off's checks under further seeds
+(doc/integration.rst, Changes from release 1.0 to 1.1).
+
 What is closed: both revisions at their own clocks with every target of the
 specification held (table below), the ECO round within its caps, the hand-off views of
 both revisions with their comparison to flat timing, and the integration notes

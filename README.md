@@ -121,27 +121,35 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   skew of two edges, which the crossing model excludes, would show it. Mutant 14 inverts
   the commit acknowledge toggle in its first synchronizer stage, which the receiving side
   compares with itself one edge later, so no output can change.
-- The simulator has no metastability. A model of the synchronizer that resolves a change
-  one cycle late at random was tried outside the project: sign-off's design check refuses
-  plusargs and `ifdef SYNTHESIS` in the RTL, and sign-off's mutants read the RTL as
-  synthesis does, so it could not serve there. With it the reset test's bound of four
-  hclk reads for CLK_IN_RESET (interface specification) was one cycle short in 14 of 30
-  seeds, so that bound holds only without metastability. The model is not committed.
+- The simulator has no metastability, and sign-off's design check refuses plusargs and
+  `ifdef SYNTHESIS` in the RTL, so the bench cannot make a synchronizer resolve late.
+  The crossing model (`make model`) covers that: every crossing bound of the interface
+  specification holds with any synchronizer resolving one cycle late, and is tight at
+  the model's ratio of two to three `clk` edges per `hclk` cycle (r14). Release 1.0's
+  bound of 4 `hclk` cycles for CLK_IN_RESET fails when counted from `rst_n` falling
+  (5 hold), so software that asserts `rst_n` must first see CLK_IN_RESET at 1
+  (doc/integration.rst).
 - The ingress input paths are the tightest of the design, since their registers take the
   OCV derate on the whole clock insertion delay and their hold is bought with setup by
   delay cells. At 892.9 ps the ECO cannot widen that window, and the base was built with
   the 33 ps between the clocks in hand for that reason (r08).
-- Hold repair at global route adds most of the remaining hold buffers (4,089 of 6,512),
-  on scan inputs and register-to-register paths, and the scan chains still cross clock
-  leaves where a chain moves on. We have not checked how many of those buffers the routed
-  design still needs.
-- The Liberty views are pessimistic against flat timing of the block by up to 10.2 ps
-  of setup and 16.3 ps of hold at the slow corner, at the AHB inputs. The timer that
-  writes them reads some input cells 14 to 16 ps faster than OpenSTA on the early side,
-  and on the later layouts it also read setup 6 to 9 ps apart from OpenSTA on the same
-  parasitics. We have not found the cause, so the ECO and the view comparison time with
-  OpenSTA (tools/README.rst). The views carry no derate on their delay arcs, so the chip
-  must derate them as its own cells (doc/integration.rst).
+- The routed design needs 639 of its 6,512 hold buffers in the base and 650 in the ECO
+  revision (`make hold-removal`, r14), 610 and 621 of them on input ports and 29 on
+  clock-leaf crossings. The released layouts keep the rest, which cost area and leakage
+  but no timing. The router's last hold repair at global route added 3,974 of them at
+  ends that already met hold. A new build may set `GROUTE_HOLD_MARGIN=-0.1`, which a
+  global-route trial showed adds 115 buffers there in place of 4,089 with setup
+  unchanged. That trial was not routed. The 2,086 delay cells that repair sized from
+  other buffers are outside the census.
+- The Liberty views read up to 2.4 ps more hold slack than flat timing of the block, at
+  `ahb_hwdata[20]`, which has 182.9 ps of hold slack at the slow corner and 81.3 ps at
+  the fast one (r14). The views carry no derate on their delay arcs, so the chip must
+  derate them as its own cells (doc/integration.rst).
+- The released base was built with the router's timer reading gates whose inputs share
+  one signal as switching together, up to 11.5 ps pessimistic on setup against sign-off
+  on some paths (r14). Its repairs were driven by that reading. A new build may time
+  those inputs one by one (`TIMER_INPUTS=separate`), which agrees with sign-off within
+  0.27 ps, but no full build has been made with it.
 - The equivalence job gives no answer, rather than a clean 'not equal', on a fault in a
   register with no reset (tools/README.rst).
 
@@ -174,7 +182,7 @@ make route            # clock tree, global and detailed routing, fill, GDS
 make check-slack      # the flow's figures of the last stage against signoff/pending
 make check-vt         # the SLVT share of the last stage
 make check-clocks     # clock skew, insertion delay and RAM lead of the last stage
-make hold-census      # the hold buffers by class of path, on the last sign-off's parasitics
+make hold-census      # the hold buffers by chain and class of path, on the last sign-off's parasitics
 make scan-shift       # a pattern shifted through every scan chain in simulation
 make equiv            # the last netlist of the flow against the RTL
 make equiv-planted    # the same job must reject a copy with one inverted gate
@@ -187,6 +195,9 @@ make check-eco        # instances touched, RAMs, power grid, SLVT and equivalenc
 make flow-parasitics  # the flow's own extraction of the routed base, for an ECO round in CI
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and standalone SDC of both revisions
 make check-handoff    # the views read back, the SDC against sign-off's, the views against flat timing
+make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco)
+make hold-removal     # each hold buffer timed without it, on sign-off's parasitics
+make hold-removal-planted  # the census must count a buffer as needed once its partner is gone
 ```
 
 `.ci/run` is what CI runs on every landing.

@@ -357,7 +357,7 @@ eco: $(ECO_RESULTS)/final.gds
 # settings changes.
 $(ECO_DIR)/inputs.sum: FORCE | $(ECO_FROM)
 	$(call input_sum,$(ECO_FROM_DEF) $(RESULTS_DIR)/final.def $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef $(FUNC_SDC) \
-	  flow/common.tcl flow/explore_timing.tcl scripts/eco_choose.py,$(STAGE_SETTINGS) $(ECO_PERIOD_PS) \
+	  flow/common.tcl flow/signoff_session.tcl flow/explore_timing.tcl scripts/eco_choose.py,$(STAGE_SETTINGS) $(ECO_PERIOD_PS) \
 	  $(ECO_SETUP_TARGET) $(ECO_HOLD_KEEP) $(MAX_TOUCHED_PCT) $(MAX_SLVT_PCT))
 
 $(ECO_DIR)/round.sum: FORCE | $(ECO_DIR)/edits.tsv

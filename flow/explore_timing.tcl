@@ -1,23 +1,10 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/signoff_session.tcl
 
-# DESIGN AND PARASITICS
+# DESIGN AND CONSTRAINTS
 set corner slow
 if {[info exists ::env(EXPLORE_CORNER)]} { set corner $::env(EXPLORE_CORNER) }
-set process [dict get {slow SS typical TT fast FF} $corner]
-read_views $corner
-read_def $::env(EXPLORE_DEF)
-read_spef $::env(EXPLORE_SPEF_DIR)/$process.spef
-
-# CONSTRAINTS
-# The functional mode as sign-off times it: scan held off, clocks propagated through the
-# built tree, port delays from the mean arrival of the tree.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
+set process [read_signoff_timing $corner $::env(EXPLORE_DEF) $::env(EXPLORE_SPEF_DIR)]
 
 # SUMMARY
 set check setup

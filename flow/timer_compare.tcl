@@ -1,22 +1,9 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/signoff_session.tcl
 
-# DESIGN AND PARASITICS
-set corner $::env(AGREEMENT_CORNER)
-set process [dict get {slow SS typical TT fast FF} $corner]
-read_views $corner
-read_def $::env(AGREEMENT_DEF)
-read_spef $::env(AGREEMENT_SPEF_DIR)/$process.spef
-
-# CONSTRAINTS
-# The functional mode as sign-off times it, one corner a session. The hook under test
-# comes after the constraints, as the flow's own sessions take it.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-set sta_recovery_removal_checks_enabled 1
-set sta_gated_clock_checks_enabled 1
+# DESIGN AND CONSTRAINTS
+# The hook under test comes after the constraints, as the flow's own sessions take it.
+set process [read_signoff_timing $::env(AGREEMENT_CORNER) $::env(AGREEMENT_DEF) $::env(AGREEMENT_SPEF_DIR)]
 run_hook AGREEMENT_TCL
 
 # ENDPOINTS AND ARCS

@@ -8,6 +8,8 @@ import random
 import re
 import sys
 
+from hold_census import stage_of_buffers
+
 CLASSES = ["scan input", "register to register", "input port", "clock-leaf crossing", "output port"]
 STAGES = [("cts", "clock tree"), ("grouted", "global route"), ("routed", "routed repair")]
 
@@ -289,14 +291,6 @@ def bypass(args):
 
 
 # CENSUS
-def stage_of_buffers(netlists):
-    first = {}
-    for stage, path in netlists:
-        with open(path) as netlist:
-            for name in re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", netlist.read(), re.M):
-                first.setdefault(name, stage)
-    return first
-
 
 def path_class(row):
     if row["start_kind"] == "port":

@@ -1722,6 +1722,8 @@ module daisy_lfe_tb;
     stop_traffic();
     settle_epoch(4, 2);
     check_counters_loose();
+    staged_keeps_boundaries();
+    walk_epochs(2);
   endtask
 
   // TEST: RESETS
@@ -2393,6 +2395,85 @@ module daisy_lfe_tb;
     settle_epoch(4, 1200);
   endtask
 
+  // TEST: EPOCH WRAP
+  // Commits advance EPOCH through every value up to 127 and round to 0. At 127 and again at 0
+  // two keys of one set are filled, so each way of every selector compares an epoch of all
+  // ones and one of all zeros. Selector 0 takes part in both fills to keep the winner's
+  // number low, because the fill unit passes a low winner's epoch through every stage of its
+  // select. A key filled at 127 must miss at 0 before the sweep clears it.
+  task automatic fill_set_and_hit();
+    wait_sweep_done();
+    fill_key(SAME_SET_ROW, 0, 1);
+    fill_key(SAME_SET_ROW + 1, 0, 2);
+    for (int s = 0; s < N; s++) begin
+      expect_hit(SAME_SET_ROW, s);
+      expect_hit(SAME_SET_ROW + 1, s);
+    end
+  endtask
+
+  task automatic walk_epochs(input int version);
+    int epoch;
+    bit staged;
+    bit hit;
+    while (expected_epoch != 0) begin
+      wait_sweep_done();
+      commit_write(version, AHB_OKAY);
+      poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+      settle_epoch((expected_epoch + 1) % 128, 20);
+      if (expected_epoch == 127) fill_set_and_hit();
+      if (expected_epoch == 0) begin
+        for (int s = 0; s < N; s++) probe(SAME_SET_ROW + s % 2, s, EXPECT_MISS, hit);
+      end
+    end
+    read_epoch(epoch, staged);
+    if (epoch != 0 || staged) fail($sformatf("after the epoch wrap EPOCH %0d staged %0d", epoch, staged));
+    fill_set_and_hit();
+  endtask
+
+  // TEST: STAGED COMMIT KEEPS THE OLD BOUNDARIES
+  // Table 1 is applied, and table 2 is committed during its sweep, so it is staged. Keys that
+  // the two tables route apart must reach the partitions of table 1 until the sweep ends,
+  // which the REQUESTS counters show.
+  task automatic staged_keeps_boundaries();
+    int epoch;
+    bit staged;
+    int rows[$];
+    int wanted[P];
+    logic [31:0] counts_before[P];
+    logic [31:0] count_after;
+    wait_sweep_done();
+    commit_table(1);
+    settle_epoch(expected_epoch + 1, 20);
+    program_table(2);
+    commit_write(2, AHB_OKAY);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    read_epoch(epoch, staged);
+    if (!staged) fail("commit during a sweep was not staged");
+
+    for (int row = 0; row < P * POOL && rows.size() < 2 * P; row++) begin
+      if (row_part(row, 1) != row_part(row, 2)) rows.push_back(row);
+    end
+    for (int p = 0; p < P; p++) begin
+      wanted[p] = 0;
+      read_counter(REG_REQUESTS + 12'(4 * p), counts_before[p]);
+    end
+    foreach (rows[i]) begin
+      void'(offer(i % N, rows[i], EXPECT_MISS, cycle + 1 + i / N));
+      wanted[row_part(rows[i], 1)]++;
+    end
+    wait_quiet();
+    for (int p = 0; p < P; p++) begin
+      read_counter(REG_REQUESTS + 12'(4 * p), count_after);
+      if (count_after - counts_before[p] != 32'(wanted[p])) begin
+        fail($sformatf("with table 2 staged, REQUESTS[%0d] rose by %0d, table 1 gives %0d", p,
+                       count_after - counts_before[p], wanted[p]));
+      end
+    end
+    read_epoch(epoch, staged);
+    if (!staged) fail("staged commit applied before the sweep ended");
+    settle_epoch(expected_epoch + 1, 200);
+  endtask
+
   // FINISH
   task automatic finish_run();
     if (keys_lost > 0) $display("%0d keys lost to clk resets", keys_lost);
@@ -2470,7 +2551,7 @@ module daisy_lfe_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "resets": watchdog_cycles = 60000;
-      "commit": watchdog_cycles = 20000;
+      "commit": watchdog_cycles = 180000;
       "registers": watchdog_cycles = 20000;
       "ranges": watchdog_cycles = 20000;
       "dr2": watchdog_cycles = 20000;

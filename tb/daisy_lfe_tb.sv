@@ -2393,6 +2393,9 @@ module daisy_lfe_tb;
     reg_write(REG_COMMIT, 32'h1, AHB_ERROR);
     check_shadow(2);
     settle_epoch(4, 1200);
+    count_unexpected_results();
+    count_pair_contention();
+    fill_priority_rounds();
   endtask
 
   // TEST: EPOCH WRAP
@@ -2428,6 +2431,92 @@ module daisy_lfe_tb;
     read_epoch(epoch, staged);
     if (epoch != 0 || staged) fail($sformatf("after the epoch wrap EPOCH %0d staged %0d", epoch, staged));
     fill_set_and_hit();
+  endtask
+
+  // TEST: UNEXPECTED RESULTS AT EVERY PARTITION
+  // RESULT_UNEXPECTED counts one for a result at each partition alone, and eight when all
+  // partitions return one in the same cycle.
+  task automatic count_unexpected_results();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int rise;
+    wait_quiet();
+    for (int round = 0; round <= P; round++) begin
+      read_counter(REG_RESULT_UNEXPECTED, count_before);
+      for (int p = 0; p < P; p++) begin
+        if (round == P || round == p) inject_cycle[p] = cycle + 3;
+      end
+      wait_cycles(12);
+      read_counter(REG_RESULT_UNEXPECTED, count_after);
+      rise = (round == P) ? P : 1;
+      if (count_after - count_before != 32'(rise)) begin
+        fail($sformatf("RESULT_UNEXPECTED rose by %0d for %s, expected %0d", count_after - count_before,
+                       round == P ? "all partitions at once" : $sformatf("partition %0d", round), rise));
+      end
+    end
+  endtask
+
+  // TEST: CONTENTION OF TWO SELECTORS
+  // Selector 0 and one other selector miss on one partition in the same cycle. Every such pair
+  // is a contention and counts once in CONTENTION of that partition. The pool keys lie in
+  // their partitions under table 0, so it is committed first.
+  task automatic count_pair_contention();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    wait_sweep_done();
+    commit_table(0);
+    settle_epoch(expected_epoch + 1, 20);
+    wait_sweep_done();
+    for (int p = 0; p < P; p++) begin
+      wait_quiet();
+      read_counter(REG_CONTENTION + 12'(4 * p), count_before);
+      for (int s = 1; s < N; s++) fill_key(pool_row(p, s - 1), 0, s);
+      wait_quiet();
+      read_counter(REG_CONTENTION + 12'(4 * p), count_after);
+      if (count_after - count_before != 32'(N - 1)) begin
+        fail($sformatf("CONTENTION[%0d] rose by %0d for %0d pairs with selector 0", p, count_after - count_before,
+                       N - 1));
+      end
+    end
+  endtask
+
+  // TEST: FILL PRIORITY ACROSS PARTITIONS
+  // Partitions a and a + 1 contend in the same cycle, twice. The fill unit's rotating priority
+  // fills one of the two keys the first time and the other partition's key the second time.
+  task automatic fill_priority_rounds();
+    int parts[2];
+    int rows[2];
+    int filled;
+    int filled_before;
+    bit hit[2];
+    wait_sweep_done();
+    for (int a = 0; a < P; a++) begin
+      parts[0] = a;
+      parts[1] = (a + 1) % P;
+      filled_before = -1;
+      for (int round = 0; round < 2; round++) begin
+        rows[0] = pool_row(parts[0], 11 + round);
+        rows[1] = pool_row(parts[1], 13 + round);
+        wait_quiet();
+        for (int i = 0; i < 2; i++) begin
+          void'(offer(2 + 2 * i, rows[i], EXPECT_MISS, cycle + 2));
+          void'(offer(3 + 2 * i, rows[i], EXPECT_MISS, cycle + 2));
+        end
+        wait_drained(200);
+        wait_cycles(6);
+        for (int i = 0; i < 2; i++) probe(rows[i], 7 + i, EXPECT_ANY, hit[i]);
+        if (hit[0] == hit[1]) begin
+          fail($sformatf("fill priority: partitions %0d and %0d contended, %0d of their keys filled", parts[0],
+                         parts[1], int'(hit[0]) + int'(hit[1])));
+        end
+        filled = hit[0] ? parts[0] : parts[1];
+        if (filled == filled_before) begin
+          fail($sformatf("fill priority: partition %0d filled twice in a row against partition %0d", filled,
+                         hit[0] ? parts[1] : parts[0]));
+        end
+        filled_before = filled;
+      end
+    end
   endtask
 
   // TEST: STAGED COMMIT KEEPS THE OLD BOUNDARIES

@@ -2199,6 +2199,14 @@ module daisy_lfe_tb;
                        ready_seen, ready_earliest, k));
       end
     end
+
+    for (int k = 0; k < 8; k++) time_clk_reset_fall(k);
+    recommit_after_rst_n(0, 0);
+    sweep_clears_last_row();
+    reset_with_held_heads();
+    for (int shift = 0; shift < 8; shift++) begin
+      for (int delay = 0; delay < 2; delay++) read_across_rst_n(shift, delay);
+    end
   endtask
 
   // after rst_n: no commit of its own, the next reads return their own data,
@@ -2519,6 +2527,28 @@ module daisy_lfe_tb;
     end
   endtask
 
+  // TEST: RESET SWEEP REACHES THE LAST ROW
+  // A key of set 0xFF is cached under epoch 1, then rst_n comes and the first commit after it
+  // brings epoch 1 back. The key waits at the ingress port through the reset, so it is taken
+  // in the first cycle of ing_ready, read before the commit sweep reaches its row, and must
+  // still miss because the reset sweep cleared it.
+  task automatic sweep_clears_last_row();
+    int row;
+    row = pool_row(3, POOL - 1);
+    wait_sweep_done();
+    fill_key(row, 0, 1);
+    expect_hit(row, 5);
+    pulse_rst_n(4);
+    wait_clk_reset_entered();
+    void'(offer(4, row, EXPECT_MISS, cycle + 1));
+    poll_status(STATUS_CLK_IN_RESET, 1'b1, 8);
+    poll_status(STATUS_CLK_IN_RESET, 1'b0, 200);
+    commit_write(0, AHB_OKAY);
+    poll_status(STATUS_TABLE_READY, 1'b1, 400);
+    settle_epoch(1, 20);
+    wait_drained(200);
+  endtask
+
   // TEST: STAGED COMMIT KEEPS THE OLD BOUNDARIES
   // Table 1 is applied, and table 2 is committed during its sweep, so it is staged. Keys that
   // the two tables route apart must reach the partitions of table 1 until the sweep ends,
@@ -2561,6 +2591,105 @@ module daisy_lfe_tb;
     read_epoch(epoch, staged);
     if (!staged) fail("staged commit applied before the sweep ended");
     settle_epoch(expected_epoch + 1, 200);
+  endtask
+
+  // TEST: RST_N WHILE HEAD REQUESTS ARE HELD
+  // All twelve selectors miss on one partition, so all but one hold a head request in every
+  // cycle. A one-cycle rst_n then must leave no request behind: nothing may reach preq_ after
+  // the reset but the keys offered again.
+  task automatic reset_with_held_heads();
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < N; s++) begin
+        void'(offer(s, pool_row(5 + round % 2, 2 * s + 24 * (round / 2)), EXPECT_MISS, cycle + 1));
+        void'(offer(s, pool_row(5 + round % 2, 2 * s + 1 + 24 * (round / 2)), EXPECT_MISS, cycle + 1));
+      end
+      wait_cycles(8 + 3 * round);
+      pulse_rst_n(1);
+      recommit_after_rst_n(0, 0);
+      wait_drained(400);
+    end
+  endtask
+
+  // TEST: COUNTER READ ACROSS RST_N AT SHIFTED PHASES
+  // A read of LOOKUPS[11] leaves its count in the read data register, then a read of another
+  // selector's count is cut by a one-cycle rst_n. Ending OKAY, it must return its own count.
+  // The reads start `shift` clk cycles late, and eight such shifts move clk against hclk in
+  // steps of about 0.3 ns over the whole hclk period, so the crossings meet the reset at
+  // every phase whatever came before in the run.
+  task automatic read_across_rst_n(input int shift, input int delay);
+    int s;
+    longint count_wanted;
+    bit read_started;
+    logic [31:0] data;
+    int status;
+    int waits;
+    s = (shift + delay) % 10;
+    for (int i = 0; i <= delay; i++) void'(offer(s, pool_row(i, 45), EXPECT_ANY, cycle + 1));
+    for (int i = 0; i < 20; i++) void'(offer(11, pool_row(i % P, 46 + i / P), EXPECT_ANY, cycle + 1));
+    wait_quiet();
+    count_wanted = lookups[s];
+    read_started = 1'b0;
+    repeat (shift) @(negedge clk);
+    fork
+      begin
+        ahb_align();
+        ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * 11), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+        read_started = 1'b1;
+        ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * s), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+      end
+      begin
+        wait (read_started);
+        repeat (delay) @(negedge clk);
+        pulse_rst_n(1);
+      end
+    join
+    if (status == AHB_OKAY && data != 32'(count_wanted)) begin
+      fail($sformatf("LOOKUPS[%0d] read across rst_n, shift %0d delay %0d: %0d, expected %0d or ERROR", s, shift,
+                     delay, data, count_wanted));
+    end
+    if (status != AHB_OKAY && status != AHB_ERROR) fail("LOOKUPS read across rst_n did not end");
+    recommit_after_rst_n(0, s);
+  endtask
+
+  // TEST: CLK_IN_RESET STRETCH
+  // The stretch counter holds 12 up to the last reset edge m + 1, so the flag falls at edge
+  // m + 13. The simulator has no metastability, so the first STATUS read that shows it low is
+  // sampled at the third hclk edge after that (two synchronizer flops, then the read). Each
+  // round releases rst_n at another phase of clk against hclk.
+  task automatic time_clk_reset_fall(input int round);
+    realtime released;
+    realtime flag_low;
+    realtime expected;
+    realtime sampled;
+    realtime first_low;
+    logic [31:0] data;
+    int status;
+    int waits;
+    pulse_rst_n(10 + round);
+    released = $realtime;
+    first_low = -1.0;
+    fork
+      begin
+        edge_after(1'b0, 14, released, flag_low);
+        edge_after(1'b1, 3, flag_low, expected);
+      end
+      begin
+        ahb_align();
+        for (int i = 0; i < 16 && first_low < 0.0; i++) begin
+          sampled = $realtime + HCLK_HALF_NS;
+          ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+          if (status != AHB_OKAY || waits != 0) fail("STATUS read after rst_n did not end at once");
+          if (!data[STATUS_CLK_IN_RESET]) first_low = sampled;
+        end
+      end
+    join
+    if (first_low < 0.0) begin
+      fail($sformatf("resets: CLK_IN_RESET still high 16 reads after rst_n, round %0d", round));
+    end
+    else if (first_low < expected - 0.001 || first_low > expected + 0.001) begin
+      fail($sformatf("resets: CLK_IN_RESET first read low at %0.3f ns, expected at %0.3f ns, round %0d",
+                     first_low, expected, round));
+    end
   endtask
 
   // FINISH

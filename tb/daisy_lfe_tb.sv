@@ -1724,6 +1724,7 @@ module daisy_lfe_tb;
     check_counters_loose();
     staged_keeps_boundaries();
     walk_epochs(2);
+    fill_by_every_winner();
   endtask
 
   // TEST: RESETS
@@ -2439,6 +2440,63 @@ module daisy_lfe_tb;
     read_epoch(epoch, staged);
     if (epoch != 0 || staged) fail($sformatf("after the epoch wrap EPOCH %0d staged %0d", epoch, staged));
     fill_set_and_hit();
+  endtask
+
+  // TEST: FILLS WON BY EVERY SELECTOR
+  // Each selector wins fills until the keys it won have carried a one and a zero in every
+  // tag bit, and each filled key must then hit. The winner is the selector whose request
+  // leaves first. Every entry but the last two fills is stale after the wrap, so each pool
+  // key misses once, and the next key is the first unused one that shows a bit value not
+  // yet seen.
+  function automatic int next_tag_row(logic [55:0] seen_one, logic [55:0] seen_zero);
+    logic [55:0] tag;
+    int fallback;
+    fallback = -1;
+    for (int k = 0; k < P * POOL; k++) begin
+      if (tag_row_used[k]) continue;
+      if (fallback < 0) fallback = k;
+      tag = row_key(k)[63:8];
+      if (((tag & ~seen_one) | (~tag & ~seen_zero)) != '0) return k;
+    end
+    return fallback;
+  endfunction
+
+  bit tag_row_used [P * POOL];
+
+  task automatic fill_by_every_winner();
+    logic [55:0] seen_one;
+    logic [55:0] seen_zero;
+    int row;
+    int partner;
+    int first;
+    int second;
+    wait_sweep_done();
+    for (int w = 0; w < N; w++) begin
+      seen_one = '0;
+      seen_zero = '0;
+      for (int attempt = 0; attempt < 40 && (~seen_one != '0 || ~seen_zero != '0); attempt++) begin
+        row = next_tag_row(seen_one, seen_zero);
+        if (row < 0) begin
+          fail("fill winners: pool keys used up");
+          return;
+        end
+        tag_row_used[row] = 1'b1;
+        partner = (w + 1 + attempt % (N - 1)) % N;
+        first = offer(w, row, EXPECT_MISS, cycle + 2);
+        second = offer(partner, row, EXPECT_MISS, cycle + 2);
+        wait_drained(200);
+        wait_cycles(6);
+        expect_hit(row, (w + 6) % N);
+        if (done_request[first] < done_request[second]) begin
+          seen_one = seen_one | row_key(row)[63:8];
+          seen_zero = seen_zero | ~row_key(row)[63:8];
+        end
+      end
+      if (~seen_one != '0 || ~seen_zero != '0) begin
+        fail($sformatf("fills won by selector %0d left tag bits %h unseen at one and %h at zero", w, ~seen_one,
+                       ~seen_zero));
+      end
+    end
   endtask
 
   // TEST: UNEXPECTED RESULTS AT EVERY PARTITION

@@ -1725,6 +1725,7 @@ module daisy_lfe_tb;
     staged_keeps_boundaries();
     walk_epochs(2);
     fill_by_every_winner();
+    victim_through_slots(2);
   endtask
 
   // TEST: RESETS
@@ -2497,6 +2498,45 @@ module daisy_lfe_tb;
                        ~seen_zero));
       end
     end
+  endtask
+
+  // TEST: VICTIM CARRIED THROUGH EVERY REQUEST SLOT
+  // In a set holding A in way 0 and nothing current in way 1, selectors 0 and 1 miss on B.
+  // Selector 0 wins unless the top priority is at selector 1, and B must go to way 1. A third key filled by two selectors with
+  // alternating bit b then evicts way b, which tells the ways apart: A is lost for b = 0
+  // and B for b = 1. Each round starts with a commit, so the set is stale again. Selector
+  // 0's misses rotate through its three request slots, and the rounds go on until it has
+  // won with its miss in each of them.
+  task automatic victim_through_slots(input int version);
+    int first;
+    int second;
+    int slot;
+    bit [2:0] slots_won;
+    bit alternating;
+    bit hit;
+    slots_won = '0;
+    for (int round = 0; round < 12 && slots_won != 3'b111; round++) begin
+      wait_sweep_done();
+      commit_write(version, AHB_OKAY);
+      poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+      settle_epoch((expected_epoch + 1) % 128, 20);
+      wait_sweep_done();
+      fill_key(SAME_SET_ROW, 5, 6);
+      slot = int'(misses[0] % 3);
+      first = offer(0, SAME_SET_ROW + 1, EXPECT_MISS, cycle + 2);
+      second = offer(1, SAME_SET_ROW + 1, EXPECT_MISS, cycle + 2);
+      wait_drained(200);
+      wait_cycles(6);
+      if (done_request[first] > done_request[second]) continue;
+      slots_won[slot] = 1'b1;
+      alternating = 1'(round);
+      set_alternating_bit(8, alternating, 0);
+      set_alternating_bit(9, alternating, 0);
+      fill_key(SAME_SET_ROW + 2, 8, 9);
+      probe(SAME_SET_ROW, 10, alternating ? EXPECT_HIT : EXPECT_MISS, hit);
+      probe(SAME_SET_ROW + 1, 10, alternating ? EXPECT_MISS : EXPECT_HIT, hit);
+    end
+    if (slots_won != 3'b111) fail($sformatf("victim rounds: selector 0 won from request slots %b only", slots_won));
   endtask
 
   // TEST: UNEXPECTED RESULTS AT EVERY PARTITION

@@ -1728,6 +1728,10 @@ module daisy_lfe_tb;
     stop_traffic();
     settle_epoch(4, 2);
     check_counters_loose();
+    staged_keeps_boundaries();
+    walk_epochs(2);
+    fill_by_every_winner();
+    victim_through_slots(2);
   endtask
 
   // TEST: RESETS
@@ -2235,6 +2239,14 @@ module daisy_lfe_tb;
                        ready_seen, ready_earliest, k));
       end
     end
+
+    for (int k = 0; k < 8; k++) time_clk_reset_fall(k);
+    recommit_after_rst_n(0, 0);
+    sweep_clears_last_row();
+    reset_with_held_heads();
+    for (int shift = 0; shift < 8; shift++) begin
+      for (int delay = 0; delay < 2; delay++) read_across_rst_n(shift, delay);
+    end
   endtask
 
   // after rst_n: no commit of its own, the next reads return their own data,
@@ -2429,6 +2441,391 @@ module daisy_lfe_tb;
     reg_write(REG_COMMIT, 32'h1, AHB_ERROR);
     check_shadow(2);
     settle_epoch(4, 1200);
+    count_unexpected_results();
+    count_pair_contention();
+    fill_priority_rounds();
+  endtask
+
+  // TEST: EPOCH WRAP
+  // Commits advance EPOCH through every value up to 127 and round to 0. At 127 and again at 0
+  // two keys of one set are filled, so each way of every selector compares an epoch of all
+  // ones and one of all zeros. Selector 0 takes part in both fills to keep the winner's
+  // number low, because the fill unit passes a low winner's epoch through every stage of its
+  // select. A key filled at 127 must miss at 0 before the sweep clears it.
+  task automatic fill_set_and_hit();
+    wait_sweep_done();
+    fill_key(SAME_SET_ROW, 0, 1);
+    fill_key(SAME_SET_ROW + 1, 0, 2);
+    for (int s = 0; s < N; s++) begin
+      expect_hit(SAME_SET_ROW, s);
+      expect_hit(SAME_SET_ROW + 1, s);
+    end
+  endtask
+
+  task automatic walk_epochs(input int version);
+    int epoch;
+    bit staged;
+    bit hit;
+    while (expected_epoch != 0) begin
+      wait_sweep_done();
+      commit_write(version, AHB_OKAY);
+      poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+      settle_epoch((expected_epoch + 1) % 128, 20);
+      if (expected_epoch == 127) fill_set_and_hit();
+      if (expected_epoch == 0) begin
+        for (int s = 0; s < N; s++) probe(SAME_SET_ROW + s % 2, s, EXPECT_MISS, hit);
+      end
+    end
+    read_epoch(epoch, staged);
+    if (epoch != 0 || staged) fail($sformatf("after the epoch wrap EPOCH %0d staged %0d", epoch, staged));
+    fill_set_and_hit();
+  endtask
+
+  // TEST: FILLS WON BY EVERY SELECTOR
+  // Each selector wins fills until the keys it won have carried a one and a zero in every
+  // tag bit, and each filled key must then hit. The winner is the selector whose request
+  // leaves first. Every entry but the last two fills is stale after the wrap, so each pool
+  // key misses once, and the next key is the first unused one that shows a bit value not
+  // yet seen.
+  function automatic int next_tag_row(logic [55:0] seen_one, logic [55:0] seen_zero);
+    logic [55:0] tag;
+    int fallback;
+    fallback = -1;
+    for (int k = 0; k < P * POOL; k++) begin
+      if (tag_row_used[k]) continue;
+      if (fallback < 0) fallback = k;
+      tag = row_key(k)[63:8];
+      if (((tag & ~seen_one) | (~tag & ~seen_zero)) != '0) return k;
+    end
+    return fallback;
+  endfunction
+
+  bit tag_row_used [P * POOL];
+
+  task automatic fill_by_every_winner();
+    logic [55:0] seen_one;
+    logic [55:0] seen_zero;
+    int row;
+    int partner;
+    int first;
+    int second;
+    wait_sweep_done();
+    for (int w = 0; w < N; w++) begin
+      seen_one = '0;
+      seen_zero = '0;
+      for (int attempt = 0; attempt < 40 && (~seen_one != '0 || ~seen_zero != '0); attempt++) begin
+        row = next_tag_row(seen_one, seen_zero);
+        if (row < 0) begin
+          fail("fill winners: pool keys used up");
+          return;
+        end
+        tag_row_used[row] = 1'b1;
+        partner = (w + 1 + attempt % (N - 1)) % N;
+        first = offer(w, row, EXPECT_MISS, cycle + 2);
+        second = offer(partner, row, EXPECT_MISS, cycle + 2);
+        wait_drained(200);
+        wait_cycles(6);
+        expect_hit(row, (w + 6) % N);
+        if (done_request[first] < done_request[second]) begin
+          seen_one = seen_one | row_key(row)[63:8];
+          seen_zero = seen_zero | ~row_key(row)[63:8];
+        end
+      end
+      if (~seen_one != '0 || ~seen_zero != '0) begin
+        fail($sformatf("fills won by selector %0d left tag bits %h unseen at one and %h at zero", w, ~seen_one,
+                       ~seen_zero));
+      end
+    end
+  endtask
+
+  // TEST: VICTIM CARRIED THROUGH EVERY REQUEST SLOT
+  // In a set holding A in way 0 and nothing current in way 1, selectors 0 and 1 miss on B.
+  // Selector 0 wins unless the top priority is at selector 1, and B must go to way 1. A third key filled by two selectors with
+  // alternating bit b then evicts way b, which tells the ways apart: A is lost for b = 0
+  // and B for b = 1. Each round starts with a commit, so the set is stale again. Selector
+  // 0's misses rotate through its three request slots, and the rounds go on until it has
+  // won with its miss in each of them.
+  task automatic victim_through_slots(input int version);
+    int first;
+    int second;
+    int slot;
+    bit [2:0] slots_won;
+    bit alternating;
+    bit hit;
+    slots_won = '0;
+    for (int round = 0; round < 12 && slots_won != 3'b111; round++) begin
+      wait_sweep_done();
+      commit_write(version, AHB_OKAY);
+      poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+      settle_epoch((expected_epoch + 1) % 128, 20);
+      wait_sweep_done();
+      fill_key(SAME_SET_ROW, 5, 6);
+      slot = int'(misses[0] % 3);
+      first = offer(0, SAME_SET_ROW + 1, EXPECT_MISS, cycle + 2);
+      second = offer(1, SAME_SET_ROW + 1, EXPECT_MISS, cycle + 2);
+      wait_drained(200);
+      wait_cycles(6);
+      if (done_request[first] > done_request[second]) continue;
+      slots_won[slot] = 1'b1;
+      alternating = 1'(round);
+      set_alternating_bit(8, alternating, 0);
+      set_alternating_bit(9, alternating, 0);
+      fill_key(SAME_SET_ROW + 2, 8, 9);
+      probe(SAME_SET_ROW, 10, alternating ? EXPECT_HIT : EXPECT_MISS, hit);
+      probe(SAME_SET_ROW + 1, 10, alternating ? EXPECT_MISS : EXPECT_HIT, hit);
+    end
+    if (slots_won != 3'b111) fail($sformatf("victim rounds: selector 0 won from request slots %b only", slots_won));
+  endtask
+
+  // TEST: UNEXPECTED RESULTS AT EVERY PARTITION
+  // RESULT_UNEXPECTED counts one for a result at each partition alone, and eight when all
+  // partitions return one in the same cycle.
+  task automatic count_unexpected_results();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int rise;
+    wait_quiet();
+    for (int round = 0; round <= P; round++) begin
+      read_counter(REG_RESULT_UNEXPECTED, count_before);
+      for (int p = 0; p < P; p++) begin
+        if (round == P || round == p) inject_cycle[p] = cycle + 3;
+      end
+      wait_cycles(12);
+      read_counter(REG_RESULT_UNEXPECTED, count_after);
+      rise = (round == P) ? P : 1;
+      if (count_after - count_before != 32'(rise)) begin
+        fail($sformatf("RESULT_UNEXPECTED rose by %0d for %s, expected %0d", count_after - count_before,
+                       round == P ? "all partitions at once" : $sformatf("partition %0d", round), rise));
+      end
+    end
+  endtask
+
+  // TEST: CONTENTION OF TWO SELECTORS
+  // Selector 0 and one other selector miss on one partition in the same cycle. Every such pair
+  // is a contention and counts once in CONTENTION of that partition. The pool keys lie in
+  // their partitions under table 0, so it is committed first.
+  task automatic count_pair_contention();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    wait_sweep_done();
+    commit_table(0);
+    settle_epoch(expected_epoch + 1, 20);
+    wait_sweep_done();
+    for (int p = 0; p < P; p++) begin
+      wait_quiet();
+      read_counter(REG_CONTENTION + 12'(4 * p), count_before);
+      for (int s = 1; s < N; s++) fill_key(pool_row(p, s - 1), 0, s);
+      wait_quiet();
+      read_counter(REG_CONTENTION + 12'(4 * p), count_after);
+      if (count_after - count_before != 32'(N - 1)) begin
+        fail($sformatf("CONTENTION[%0d] rose by %0d for %0d pairs with selector 0", p, count_after - count_before,
+                       N - 1));
+      end
+    end
+  endtask
+
+  // TEST: FILL PRIORITY ACROSS PARTITIONS
+  // Partitions a and a + 1 contend in the same cycle, twice. The fill unit's rotating priority
+  // fills one of the two keys the first time and the other partition's key the second time.
+  task automatic fill_priority_rounds();
+    int parts[2];
+    int rows[2];
+    int filled;
+    int filled_before;
+    bit hit[2];
+    wait_sweep_done();
+    for (int a = 0; a < P; a++) begin
+      parts[0] = a;
+      parts[1] = (a + 1) % P;
+      filled_before = -1;
+      for (int round = 0; round < 2; round++) begin
+        rows[0] = pool_row(parts[0], 11 + round);
+        rows[1] = pool_row(parts[1], 13 + round);
+        wait_quiet();
+        for (int i = 0; i < 2; i++) begin
+          void'(offer(2 + 2 * i, rows[i], EXPECT_MISS, cycle + 2));
+          void'(offer(3 + 2 * i, rows[i], EXPECT_MISS, cycle + 2));
+        end
+        wait_drained(200);
+        wait_cycles(6);
+        for (int i = 0; i < 2; i++) probe(rows[i], 7 + i, EXPECT_ANY, hit[i]);
+        if (hit[0] == hit[1]) begin
+          fail($sformatf("fill priority: partitions %0d and %0d contended, %0d of their keys filled", parts[0],
+                         parts[1], int'(hit[0]) + int'(hit[1])));
+        end
+        filled = hit[0] ? parts[0] : parts[1];
+        if (filled == filled_before) begin
+          fail($sformatf("fill priority: partition %0d filled twice in a row against partition %0d", filled,
+                         hit[0] ? parts[1] : parts[0]));
+        end
+        filled_before = filled;
+      end
+    end
+  endtask
+
+  // TEST: RESET SWEEP REACHES THE LAST ROW
+  // A key of set 0xFF is cached under epoch 1, then rst_n comes and the first commit after it
+  // brings epoch 1 back. The key waits at the ingress port through the reset, so it is taken
+  // in the first cycle of ing_ready, read before the commit sweep reaches its row, and must
+  // still miss because the reset sweep cleared it.
+  task automatic sweep_clears_last_row();
+    int row;
+    row = pool_row(3, POOL - 1);
+    wait_sweep_done();
+    fill_key(row, 0, 1);
+    expect_hit(row, 5);
+    pulse_rst_n(4);
+    wait_clk_reset_entered();
+    void'(offer(4, row, EXPECT_MISS, cycle + 1));
+    poll_status(STATUS_CLK_IN_RESET, 1'b1, 8);
+    poll_status(STATUS_CLK_IN_RESET, 1'b0, 200);
+    commit_write(0, AHB_OKAY);
+    poll_status(STATUS_TABLE_READY, 1'b1, 400);
+    settle_epoch(1, 20);
+    wait_drained(200);
+  endtask
+
+  // TEST: STAGED COMMIT KEEPS THE OLD BOUNDARIES
+  // Table 1 is applied, and table 2 is committed during its sweep, so it is staged. Keys that
+  // the two tables route apart must reach the partitions of table 1 until the sweep ends,
+  // which the REQUESTS counters show.
+  task automatic staged_keeps_boundaries();
+    int epoch;
+    bit staged;
+    int rows[$];
+    int wanted[P];
+    logic [31:0] counts_before[P];
+    logic [31:0] count_after;
+    wait_sweep_done();
+    commit_table(1);
+    settle_epoch(expected_epoch + 1, 20);
+    program_table(2);
+    commit_write(2, AHB_OKAY);
+    poll_status(STATUS_COMMIT_PENDING, 1'b0, 16);
+    read_epoch(epoch, staged);
+    if (!staged) fail("commit during a sweep was not staged");
+
+    for (int row = 0; row < P * POOL && rows.size() < 2 * P; row++) begin
+      if (row_part(row, 1) != row_part(row, 2)) rows.push_back(row);
+    end
+    for (int p = 0; p < P; p++) begin
+      wanted[p] = 0;
+      read_counter(REG_REQUESTS + 12'(4 * p), counts_before[p]);
+    end
+    foreach (rows[i]) begin
+      void'(offer(i % N, rows[i], EXPECT_MISS, cycle + 1 + i / N));
+      wanted[row_part(rows[i], 1)]++;
+    end
+    wait_quiet();
+    for (int p = 0; p < P; p++) begin
+      read_counter(REG_REQUESTS + 12'(4 * p), count_after);
+      if (count_after - counts_before[p] != 32'(wanted[p])) begin
+        fail($sformatf("with table 2 staged, REQUESTS[%0d] rose by %0d, table 1 gives %0d", p,
+                       count_after - counts_before[p], wanted[p]));
+      end
+    end
+    read_epoch(epoch, staged);
+    if (!staged) fail("staged commit applied before the sweep ended");
+    settle_epoch(expected_epoch + 1, 200);
+  endtask
+
+  // TEST: RST_N WHILE HEAD REQUESTS ARE HELD
+  // All twelve selectors miss on one partition, so all but one hold a head request in every
+  // cycle. A one-cycle rst_n then must leave no request behind: nothing may reach preq_ after
+  // the reset but the keys offered again.
+  task automatic reset_with_held_heads();
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < N; s++) begin
+        void'(offer(s, pool_row(5 + round % 2, 2 * s + 24 * (round / 2)), EXPECT_MISS, cycle + 1));
+        void'(offer(s, pool_row(5 + round % 2, 2 * s + 1 + 24 * (round / 2)), EXPECT_MISS, cycle + 1));
+      end
+      wait_cycles(8 + 3 * round);
+      pulse_rst_n(1);
+      recommit_after_rst_n(0, 0);
+      wait_drained(400);
+    end
+  endtask
+
+  // TEST: COUNTER READ ACROSS RST_N AT SHIFTED PHASES
+  // A read of LOOKUPS[11] leaves its count in the read data register, then a read of another
+  // selector's count is cut by a one-cycle rst_n. Ending OKAY, it must return its own count.
+  // The reads start `shift` clk cycles late, and eight such shifts move clk against hclk in
+  // steps of about 0.3 ns over the whole hclk period, so the crossings meet the reset at
+  // every phase whatever came before in the run.
+  task automatic read_across_rst_n(input int shift, input int delay);
+    int s;
+    longint count_wanted;
+    bit read_started;
+    logic [31:0] data;
+    int status;
+    int waits;
+    s = (shift + delay) % 10;
+    for (int i = 0; i <= delay; i++) void'(offer(s, pool_row(i, 45), EXPECT_ANY, cycle + 1));
+    for (int i = 0; i < 20; i++) void'(offer(11, pool_row(i % P, 46 + i / P), EXPECT_ANY, cycle + 1));
+    wait_quiet();
+    count_wanted = lookups[s];
+    read_started = 1'b0;
+    repeat (shift) @(negedge clk);
+    fork
+      begin
+        ahb_align();
+        ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * 11), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+        read_started = 1'b1;
+        ahb_transfer(1'b0, REG_LOOKUPS + 12'(4 * s), 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+      end
+      begin
+        wait (read_started);
+        repeat (delay) @(negedge clk);
+        pulse_rst_n(1);
+      end
+    join
+    if (status == AHB_OKAY && data != 32'(count_wanted)) begin
+      fail($sformatf("LOOKUPS[%0d] read across rst_n, shift %0d delay %0d: %0d, expected %0d or ERROR", s, shift,
+                     delay, data, count_wanted));
+    end
+    if (status != AHB_OKAY && status != AHB_ERROR) fail("LOOKUPS read across rst_n did not end");
+    recommit_after_rst_n(0, s);
+  endtask
+
+  // TEST: CLK_IN_RESET STRETCH
+  // The stretch counter holds 12 up to the last reset edge m + 1, so the flag falls at edge
+  // m + 13. The simulator has no metastability, so the first STATUS read that shows it low is
+  // sampled at the third hclk edge after that (two synchronizer flops, then the read). Each
+  // round releases rst_n at another phase of clk against hclk.
+  task automatic time_clk_reset_fall(input int round);
+    realtime released;
+    realtime flag_low;
+    realtime expected;
+    realtime sampled;
+    realtime first_low;
+    logic [31:0] data;
+    int status;
+    int waits;
+    pulse_rst_n(10 + round);
+    released = $realtime;
+    first_low = -1.0;
+    fork
+      begin
+        edge_after(1'b0, 14, released, flag_low);
+        edge_after(1'b1, 3, flag_low, expected);
+      end
+      begin
+        ahb_align();
+        for (int i = 0; i < 16 && first_low < 0.0; i++) begin
+          sampled = $realtime + HCLK_HALF_NS;
+          ahb_transfer(1'b0, REG_STATUS, 32'h0, 3'b010, HTRANS_NONSEQ, data, status, waits);
+          if (status != AHB_OKAY || waits != 0) fail("STATUS read after rst_n did not end at once");
+          if (!data[STATUS_CLK_IN_RESET]) first_low = sampled;
+        end
+      end
+    join
+    if (first_low < 0.0) begin
+      fail($sformatf("resets: CLK_IN_RESET still high 16 reads after rst_n, round %0d", round));
+    end
+    else if (first_low < expected - 0.001 || first_low > expected + 0.001) begin
+      fail($sformatf("resets: CLK_IN_RESET first read low at %0.3f ns, expected at %0.3f ns, round %0d",
+                     first_low, expected, round));
+    end
   endtask
 
   // FINISH
@@ -2508,7 +2905,7 @@ module daisy_lfe_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "resets": watchdog_cycles = 60000;
-      "commit": watchdog_cycles = 20000;
+      "commit": watchdog_cycles = 180000;
       "registers": watchdog_cycles = 20000;
       "ranges": watchdog_cycles = 20000;
       "dr2": watchdog_cycles = 20000;

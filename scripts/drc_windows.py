@@ -18,7 +18,7 @@ def window_of(path, columns, rows, width, height):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    found = set()
+    found = {}
     for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
         if index is None:
@@ -31,10 +31,12 @@ def window_of(path, columns, rows, width, height):
             continue
         column = math.floor(box.center().x / (width / columns))
         row = math.floor(box.center().y / (height / rows))
-        found.add((column, row))
-    if len(found) != 1:
-        raise SystemExit(f"drc_windows: {path} gives windows {sorted(found)}, not one")
-    return found.pop()
+        found[(layer, datatype)] = (box.width() * box.height(), (column, row))
+    if not found:
+        raise SystemExit(f"drc_windows: {path} has no via layer within one window")
+    # Where the layers disagree, the layer whose shapes cover the least area is taken,
+    # since the others reach into a neighbour through the cells on the window's edge.
+    return min(found.values())[1]
 
 
 def drc_result(folder):

@@ -273,3 +273,15 @@ its figure.
      - ``make hold-removal`` on both revisions (run r14): 639 and 650 needed
        at FF in both modes, 610 and 621 of them on input ports, 29 on clock-leaf
        crossings; ``make hold-removal-planted``
+   * - HO5
+     - Sign-off's drc ran on 135 of the die's 672 windows in each release run,
+       and its mutants were one draw, where a hand-off is expected to have
+       been checked over the whole die.
+     - low
+     - Further draws on both revisions. The mutants that the new draws left
+       alive and that differ at the ports got new checks in the bench.
+     - drc under seeds 1 to 7 (run r14): every draw passed, 384 of 672
+       windows checked on the base and 349 on the ECO revision, the rest
+       never; mutants under seeds 1 to 7: every draw passed, and nine new
+       checks catch 16 of the 31 survivors, the other 15 showing no
+       difference at the ports

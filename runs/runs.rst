@@ -259,6 +259,26 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 40,469
      - r13-release.rst
+   * - r14
+     - 3e8ff31
+     - ``make signoff`` at 3c9409f, then the views, the timer comparison, the crossing model, the hold-buffer census and sign-off's drc and mutants under further seeds on that build: both revisions SIGNOFF PASS, views within 5 ps of flat timing
+     - +31.3 (base), +11.2 (ECO, 892.9 ps)
+     - 0 (sign-off)
+     - +7.2 (sign-off, both)
+     - 0 edges
+     - 0
+     - 40,469
+     - r14-release-1.1-checks.rst
+   * - r15
+     - 3e8ff31
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 61c5902: both revisions SIGNOFF PASS with the release bars (lock not applicable outside the work tree), every project check passed, views within 5 ps
+     - +31.3 (base), +11.2 (ECO, 892.9 ps)
+     - 0 (sign-off)
+     - +7.2 (sign-off, both)
+     - 0 edges
+     - 0
+     - 40,469
+     - r15-release-1.1.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

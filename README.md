@@ -27,36 +27,51 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
-**Release 1.0.** Its sign-off figures come from commit c45daf2 (run r13): a
+**Release 1.1.** Its figures come from commit 61c5902 (run r15): a
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
-base to GDS, applied the ECO round, and ran the sign-off command with the release bars
-on both configurations:
+base to GDS, applied the ECO round, ran the sign-off command with the release bars on
+both configurations, and then every project check of both revisions:
 
 | revision | clock | sign-off | figures |
 |---|---|---|---|
-| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars, 29 checks | runs/r13-release.rst |
-| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, 30 checks, [frozen] included | runs/r13-release.rst |
+| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars, 28 checks | runs/r15-release-1.1.rst |
+| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, 29 checks, [frozen] included | runs/r15-release-1.1.rst |
 
-The project checks of both revisions then passed (floorplan, slack, SLVT, clocks, scan
-shift and equivalence of both netlists, xprop, check-eco and the hand-off views read
-back), all but the comparison of the Liberty views with flat timing. That one failed
-under the bound of c45daf2, 5 ps either way, because the views read up to 16.3 ps
-pessimistic. 11e59b2 had already replaced that bound by 3 ps optimistic and 20 ps
-pessimistic, and with the rules of 49c2318, which change no input of the layout or of
-either sign-off configuration, `make check-eco` and `make handoff check-handoff` passed
-on r13's build. One `make signoff` from a clean checkout of the released commit has not
-been run (it takes 2.7 hours).
+The project checks of both revisions then passed, the comparison of the Liberty views
+with flat timing at 5 ps either way included (`signoff: every step passed`, 99
+minutes). The clean checkout stood outside the folder of the locked limits, so sign-off's
+lock check was not applicable there. It passed in the project's work tree at the same
+commit (runs/r15-release-1.1.rst).
 
-Release 1.1 is in progress and not marked. It keeps release 1.0's RTL and layouts,
-writes the Liberty views with the inputs of each gate timed one by one, which brings
-them within -2.8 and +2.4 ps of flat timing (r14), restates the crossing bounds of the
-register interface as proven with late synchronizer resolution, and adds the timer
-comparison, the hold-buffer census and sign-off's checks under further seeds
-(doc/integration.rst, Changes from release 1.0 to 1.1).
+Release 1.1 ships the same RTL, netlists and layouts as release 1.0: the routed DEFs of
+both revisions are equal byte for byte to those of release 1.0, which a clean build of c45daf2 gave again. What changed is
+listed in doc/integration.rst (Changes from release 1.0 to 1.1):
+
+- The Liberty views are written with the inputs of each gate timed one by one, as the
+  chip's timer does. Both revisions' views now read within -2.8 and +2.4 ps of flat
+  timing at every port, mode and corner, and `make check-handoff` holds them to 5 ps
+  either way (r14). Release 1.0's read up to 16.3 ps pessimistic on hold.
+- The router's timer and sign-off's now agree within 0.27 ps on the worst endpoints
+  of both revisions with the same setting (`make timer-agreement`, r14). A new build can
+  take it (`TIMER_INPUTS=separate`); the released base keeps its own.
+- Every crossing bound of the register interface is proven in the crossing model with
+  any synchronizer resolving one cycle late (`make model`, r14), and the interface
+  specification and the integration notes give those bounds.
+- `make hold-removal` counts the hold buffers that the routed design still needs (639
+  of 6,512 in the base, r14) and finds the cause of the rest; `GROUTE_HOLD_MARGIN` is
+  the setting for a new build.
+- Sign-off's drc and mutants ran under seeds 1 to 7 on both revisions and passed every
+  draw (r14). The drc draws checked 384 of the die's 672 windows on the base. Nine new
+  bench checks catch 16 of the 31 mutants that the new draws left alive.
+
+| release | commit | run | base, 925.9 ps | ECO revision, 892.9 ps | views against flat timing |
+|---|---|---|---|---|---|
+| 1.0 | c45daf2 | r13 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -16.3 to +2.2 ps, under a bound widened to 3 ps above and 20 below |
+| 1.1 | 61c5902 | r15 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps, bound 5 ps either way |
 
 What is closed: both revisions at their own clocks with every target of the
 specification held (table below), the ECO round within its caps, the hand-off views of
-both revisions with their comparison to flat timing, and the integration notes
+both revisions within 5 ps of flat timing, and the integration notes
 (doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
 target of the specification, and signoff/pending is empty.
 
@@ -71,8 +86,8 @@ come from the runs named in the last column (records in `runs/`).
 | key to partition request, no contention | at most 6 cycles | 5 | 5 | bench `+test=latency` |
 | partition result to fill in every cache | at most 5 cycles | 4 | 4 | bench `+test=latency` |
 | retry bound | at most 11 retries | asserted as `NUM_SELECTORS - 1`, holds | same RTL | bench `+test=one_partition` |
-| core clock | 925.9 ps base, 892.9 ps ECO, SS, 5% OCV | setup WNS +31.3 ps | setup WNS +11.2 ps | r13 |
-| hold | no violation, FF | WNS +7.2 ps | WNS +7.2 ps | r13 |
+| core clock | 925.9 ps base, 892.9 ps ECO, SS, 5% OCV | setup WNS +31.3 ps | setup WNS +11.2 ps | r13, r15 |
+| hold | no violation, FF | WNS +7.2 ps | WNS +7.2 ps | r13, r15 |
 | shift mode | 10 ns | setup +3,853 ps, hold +7.2 ps | setup +3,853 ps, hold +7.2 ps | r13 |
 | port register skew | 5% of the period about the mean | 26.3 ps of 46.3 ps at SS | 26.3 ps of 44.6 ps | r13 |
 | ECO change | at most 4 rounds, 6% of instances touched, no new flops | | 1 round, 86 cells swapped (0.09%), none added, removed or moved | r10, r13 |
@@ -85,7 +100,7 @@ come from the runs named in the last column (records in `runs/`).
 | power | 150 to 250 mW (plan's estimate) | 229.0 mW at TT on the workload, 170.1 mW in the RAMs | 233.9 mW, 172.8 mW in the RAMs | r13 (estimate) |
 | DRC, LVS | no class beyond a stock block's | 0 beyond a stock block's classes; LVS clean (RAMs as black boxes) | the same | r13 |
 | scan | 16 chains, full scan | 16 chains, 21,235 flops, shift simulation passes on the routed netlist | shift simulation passes on the ECO netlist | r13 |
-| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r13 |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | r13, r15; seeds 1 to 7 in r14 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.6% branches | the same | r13 |
 
 ### ECO rounds
@@ -150,6 +165,12 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   on some paths (r14). Its repairs were driven by that reading. A new build may time
   those inputs one by one (`TIMER_INPUTS=separate`), which agrees with sign-off within
   0.27 ps, but no full build has been made with it.
+- Sign-off's drc has checked 384 of the die's 672 windows of the base and 349 of the ECO
+  revision over eight and six draws (r14). Its draws favour some windows, so the other
+  288 of the base have never been run through the deck. Under seeds 1 to 7 the mutants
+  left 15 survivors with no difference at the ports (a never-selected input, counter
+  gates that add zero on extra edges, undefined read cycles and counter bits beyond 2^23
+  events), listed in runs/r14-release-1.1-checks.rst.
 - The equivalence job gives no answer, rather than a clean 'not equal', on a fault in a
   register with no reset (tools/README.rst).
 

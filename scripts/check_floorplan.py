@@ -154,7 +154,8 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--scan-exclude", required=True)
+    parser.add_argument("--scan-exclude", required=True, nargs="+", action="extend", metavar="PATTERN",
+                        help="names of flops that stay off the chains")
     parser.add_argument("--first-stage", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--routing-layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
@@ -331,10 +332,19 @@ def main():
 
     # SCAN
     flops = {n: c for n, c in placed["components"].items() if re.match(r"(DFF|SDF)", c["master"])}
-    plain = [n for n, c in flops.items()
-             if not c["master"].startswith("SDFH") and not fnmatch.fnmatch(unescape(n), args.scan_exclude)]
+    excluded = {pattern: 0 for words in args.scan_exclude for pattern in words.split()}
+    plain = []
+    for name, comp in flops.items():
+        if comp["master"].startswith("SDFH"):
+            continue
+        pattern = next((p for p in excluded if fnmatch.fnmatch(unescape(name), p)), None)
+        if pattern is None:
+            plain.append(name)
+        else:
+            excluded[pattern] += 1
     report.check("scan flops", not plain,
-                 f"{len(flops) - len(plain)} of {len(flops)} flops scanned or excluded"
+                 f"{len(flops) - len(plain)} of {len(flops)} flops scanned or excluded ("
+                 + ", ".join(f"{p} {count}" for p, count in excluded.items()) + ")"
                  + (f"; {unescape(plain[0])} is {flops[plain[0]]['master']}" if plain else ""))
 
     pin_net = {}

@@ -5,6 +5,9 @@ import re
 import subprocess
 import sys
 import tempfile
+from collections import Counter
+from decimal import Decimal
+from itertools import zip_longest
 from pathlib import Path
 
 OUTPUT_CLOCKS = ("clk", "hclk")
@@ -185,6 +188,216 @@ def liberty_cell(path, cell):
     return pins, arcs, related
 
 
+# ABSTRACT AS WRITTEN
+# The abstract is read as text, so coordinates compare at the precision the file gives.
+class AbstractError(Exception):
+    pass
+
+
+NUMBER = re.compile(r"-?(\d+\.?\d*|\.\d+)")
+
+
+def shown(word):
+    return format(Decimal(word).normalize(), "f") if NUMBER.fullmatch(word) else word
+
+
+def read_abstract(path, design):
+    tokens = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            tokens += [(number, word) for word in re.findall(r'"[^"]*"|;|[^\s;]+', line.split("#", 1)[0])]
+    position = 0
+
+    def fail(message, at=None):
+        at = min(position if at is None else at, len(tokens) - 1)
+        raise AbstractError(f"{path} line {tokens[at][0] if tokens else 0}: {message}")
+
+    def look(within):
+        if position >= len(tokens):
+            fail(f"file ends inside {within}")
+        return tokens[position][1]
+
+    def take(within, expected=None):
+        nonlocal position
+        word = look(within)
+        if expected is not None and word != expected:
+            fail(f"{expected} expected in {within}, found {word}")
+        position += 1
+        return word
+
+    def statement(within):
+        nonlocal position
+        words = []
+        while look(within) != ";":
+            if tokens[position][1] == "END" and words:
+                fail(f"no ';' after {' '.join(words)}")
+            words.append(take(within))
+        position += 1
+        if not words:
+            fail(f"empty statement in {within}")
+        return words
+
+    def coordinate(word, at):
+        if not NUMBER.fullmatch(word):
+            fail(f"{word} is not a coordinate", at)
+        return Decimal(word)
+
+    # PORT SHAPES
+    def read_port(within, shapes):
+        layer = None
+        while look(within) != "END":
+            at = position
+            words = statement(within)
+            if words[0] == "LAYER":
+                if len(words) != 2:
+                    fail(f"LAYER with options is not read: {' '.join(words)}", at)
+                layer = words[1]
+                continue
+            if words[0] not in ("RECT", "POLYGON"):
+                fail(f"{words[0]} in a PORT is not read", at)
+            if layer is None:
+                fail(f"{words[0]} before any LAYER", at)
+            mask = words[2] if len(words) > 2 and words[1] == "MASK" else ""
+            values = [coordinate(word, at) for word in words[3 if mask else 1:]]
+            if words[0] == "RECT":
+                if len(values) != 4:
+                    fail(f"RECT with {len(values)} coordinates", at)
+                values = [min(values[0], values[2]), min(values[1], values[3]),
+                          max(values[0], values[2]), max(values[1], values[3])]
+            elif len(values) < 6 or len(values) % 2:
+                fail(f"POLYGON with {len(values)} coordinates", at)
+            shapes.append((layer, words[0], mask, tuple(values)))
+        take(within)
+
+    # PINS
+    def read_pin(name):
+        within = f"PIN {name}"
+        pin = {"statements": {}, "shapes": [], "ports": 0}
+        while look(within) != "END":
+            if look(within) == "PORT":
+                take(within)
+                pin["ports"] += 1
+                read_port(within, pin["shapes"])
+            else:
+                words = statement(within)
+                pin["statements"].setdefault(words[0], []).append(" ".join(map(shown, words[1:])))
+        take(within)
+        take(within, name)
+        if not pin["shapes"]:
+            fail(f"pin {name} has no shape")
+        return pin
+
+    # MACRO
+    def read_macro(name):
+        within = f"MACRO {name}"
+        macro = {"statements": {}, "pins": {}}
+        while look(within) != "END":
+            if look(within) == "PIN":
+                take(within)
+                pin = take(within)
+                if pin in macro["pins"]:
+                    fail(f"pin {pin} given twice")
+                macro["pins"][pin] = read_pin(pin)
+            elif look(within) == "OBS":
+                take(within)
+                while look("OBS") != "END":
+                    statement("OBS")
+                take("OBS")
+            else:
+                words = statement(within)
+                macro["statements"].setdefault(words[0], []).append(" ".join(map(shown, words[1:])))
+        take(within)
+        take(within, name)
+        size = macro["statements"].get("SIZE", [])
+        if len(size) != 1 or not re.fullmatch(r"\S+ BY \S+", size[0]) or not all(
+                NUMBER.fullmatch(word) for word in size[0].split(" BY ")):
+            fail(f"macro {name} needs one SIZE, found {size or 'none'}")
+        # A macro without ORIGIN has its origin at 0 0.
+        macro["statements"].setdefault("ORIGIN", ["0 0"])
+        return macro
+
+    # LIBRARY
+    found = None
+    units = None
+    while position < len(tokens):
+        word = take("the library")
+        if word == "UNITS":
+            while look("UNITS") != "END":
+                words = statement("UNITS")
+                if words[:2] == ["DATABASE", "MICRONS"] and len(words) == 3 and words[2].isdigit():
+                    units = int(words[2])
+            take("UNITS")
+            take("UNITS", "UNITS")
+        elif word == "MACRO":
+            name = take("the library")
+            macro = read_macro(name)
+            if name == design:
+                found = macro
+        elif word == "END":
+            take("the library", "LIBRARY")
+            if position < len(tokens):
+                fail(f"{tokens[position][1]} after END LIBRARY")
+        elif word in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
+            position -= 1
+            statement("the library")
+        else:
+            position -= 1
+            fail(f"{word} is not read at the top of an abstract")
+    if found is None:
+        raise AbstractError(f"{path}: no MACRO {design}")
+    if units is None:
+        raise AbstractError(f"{path}: no DATABASE MICRONS")
+    found["statements"]["UNITS"] = [str(units)]
+
+    # OFF-GRID COORDINATES
+    for name, pin in found["pins"].items():
+        for layer, kind, mask, values in pin["shapes"]:
+            if any(value * units % 1 for value in values):
+                raise AbstractError(f"{path}: pin {name} has a {kind} on {layer} off the {1 / units:g} um grid")
+    return found
+
+
+def shape_text(shape):
+    if shape is None:
+        return "none"
+    layer, kind, mask, values = shape
+    return " ".join([layer] + ([] if kind == "RECT" else [kind]) + ([f"MASK {mask}"] if mask else [])
+                    + [format(value.normalize(), "f") for value in values])
+
+
+def abstract_differences(reference, revision):
+    differences = []
+
+    def compare(subject, what, expected, found):
+        if expected != found:
+            differences.append((subject, f"{what}: {'; '.join(expected) or 'none'} in the reference, "
+                                         f"{'; '.join(found) or 'none'} in the revision"))
+
+    for keyword in sorted(set(reference["statements"]) | set(revision["statements"])):
+        compare(None, keyword, reference["statements"].get(keyword, []), revision["statements"].get(keyword, []))
+
+    for name in sorted(set(reference["pins"]) | set(revision["pins"])):
+        expected = reference["pins"].get(name)
+        found = revision["pins"].get(name)
+        if not (expected and found):
+            pin = expected or found
+            shapes = pin["shapes"]
+            summary = ", ".join([f"{keyword} {'; '.join(values)}" for keyword, values in sorted(pin["statements"].items())]
+                                + [shape_text(shapes[0]) if len(shapes) == 1 else
+                                   f"{len(shapes)} shapes on {' '.join(sorted({shape[0] for shape in shapes}))}"])
+            differences.append((name, f"{summary} in the reference, missing from the revision" if expected
+                                else f"not in the reference, {summary} in the revision"))
+            continue
+        for keyword in sorted(set(expected["statements"]) | set(found["statements"])):
+            compare(name, keyword, expected["statements"].get(keyword, []), found["statements"].get(keyword, []))
+        compare(name, "ports", [str(expected["ports"])], [str(found["ports"])])
+        only_expected = sorted((Counter(expected["shapes"]) - Counter(found["shapes"])).elements())
+        only_found = sorted((Counter(found["shapes"]) - Counter(expected["shapes"])).elements())
+        for old, new in zip_longest(only_expected, only_found):
+            differences.append((name, f"shape: {shape_text(old)} in the reference, {shape_text(new)} in the revision"))
+    return differences
+
+
 # CHECKS
 def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back and holds them to the RTL's ports")
@@ -199,6 +412,7 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True, help="the modes that have constraints at every corner")
     parser.add_argument("--clocks", nargs="+", default=["clk", "hclk"], help="asynchronous clock pins")
     parser.add_argument("--show-pin", default="res_valid[0]")
+    parser.add_argument("--reference-lef", help="an abstract that the revision's must equal in every pin and in its outline")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -316,6 +530,32 @@ def main():
                   f"{len(covered)} under an obstruction" + ("" if on_layer else ", some on other layers"))
     elif not die:
         check("die", False, f"no DIEAREA in {args.def_file}")
+
+    # ABSTRACT AGAINST THE REFERENCE
+    if args.reference_lef:
+        abstracts = []
+        for label, path in (("reference", Path(args.reference_lef)), ("revision", lef)):
+            try:
+                abstracts.append(read_abstract(path, args.design))
+            except (OSError, ValueError, AbstractError) as error:
+                check(f"{label} abstract read", False, str(error))
+        if len(abstracts) == 2:
+            differences = abstract_differences(*abstracts)
+            for subject, difference in differences:
+                print(f"      {'macro' if subject is None else 'pin ' + subject} {difference}")
+            pins = abstracts[0]["pins"]
+            supply = [shape for pin in pins.values() if pin["statements"].get("USE") in (["POWER"], ["GROUND"])
+                      for shape in pin["shapes"]]
+            layers = " ".join(sorted({shape[0] for shape in supply}))
+            differing = len({subject for subject, difference in differences if subject is not None})
+            macro = "the macro" if any(subject is None for subject, difference in differences) else ""
+            check("abstract against reference", not differences,
+                  f"{len(pins)} pins with {sum(len(pin['shapes']) for pin in pins.values())} shapes, "
+                  f"{len(supply)} of them supply shapes on {layers or 'no layer'}, and the macro as in "
+                  f"{args.reference_lef}" if not differences
+                  else f"{len(differences)} difference{'s' * (len(differences) > 1)} in "
+                  + " and ".join(filter(None, [f"{differing} pin{'s' * (differing > 1)}" if differing else "", macro]))
+                  + f", against {args.reference_lef}")
 
     # NETLIST
     netlist = views / f"{args.design}.v"

@@ -1,4 +1,3 @@
-include tools/tools.mk
 include tb/bench.mk
 .DEFAULT_GOAL := all
 
@@ -6,15 +5,31 @@ export DESIGN_NAME := daisy_lfe
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export ASAP7_USE_VT := RVT LVT SLVT
 export MACROS := fakeram_256x128 fakeram_256x64
-export CLK_PERIOD_PS := 925.9
-export THREADS
 
 RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/daisy_lfe_func.sdc
 
+# REVISIONS
+# The base runs clk at 925.9 ps. Revision B0 (REVISION=b0) lays the base's synthesized
+# netlist out again at 892.9 ps in a build folder of its own, with its own clock tree
+# and spare cells. Its settings follow those of the base, stage by stage.
+REVISION ?= base
+ifeq ($(REVISION),base)
+export CLK_PERIOD_PS := 925.9
 BUILD := build/flow
+else ifeq ($(REVISION),b0)
+export CLK_PERIOD_PS := 892.9
+BUILD := build/b0
+# Repairs and reports time the inputs of a gate one by one, as sign-off does.
+TIMER_INPUTS := separate
+else
+$(error REVISION is base or b0)
+endif
+include tools/tools.mk
+export THREADS
+
 SUMS := $(BUILD)/sums
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := build/flow/synth
 UNITS_DIR := $(BUILD)/units
 export RESULTS_DIR := $(CURDIR)/$(BUILD)/results
 export REPORTS_DIR := $(CURDIR)/$(BUILD)/reports
@@ -99,6 +114,80 @@ export FILL_CELLS := $(foreach vt,R L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_
 # misses stand in the pending list.
 PENDING := signoff/pending
 
+# The base's tree stage reads the placed design.
+CTS_FROM := placed
+CTS_SCRIPT := flow/cts.tcl
+CTS_SCAN_SCRIPT := flow/restitch.tcl
+
+# REVISION B0
+# B0 has no later clock to keep slack for. Its repairs aim at 25 ps, because the hold
+# cells that the ingress inputs take once the tree stands cost their setup, and these
+# are the tightest paths of the design.
+ifeq ($(REVISION),b0)
+export SETUP_MARGIN := 25
+
+# SPARE CELLS
+# Groups of spare cells for changes in metal alone, placed after global placement so
+# that every register has a group within the reach. The kit has no mux cell, so the AO22
+# with one of the group's inverters on its select stands for one.
+SPARES_STAGE := spares
+export SPARE_GROUP := INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
+  DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+export SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+export SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_R
+export SPARE_REACH_UM := 20
+# The spare flops stay off the scan chains until a change in metal uses one, so the
+# scan checks pass them by name.
+SPARE_SCAN_EXCLUDE := spare_*
+
+# CLOCK TREE
+# B0's own tree: a trunk from the pin to a hub at the middle of the die, and the builder
+# below it with large buffers and clusters. The derivation is in the specification
+# (Revision B0, Clock tree).
+CTS_FROM := spares
+CTS_SCRIPT := flow/cts_b0.tcl
+CTS_SCAN_SCRIPT := flow/restitch_b0.tcl
+export CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_TRUNK_STAGES := 1
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE := 64
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_BUFFER_DISTANCE := 155
+# With a skew limit of 15 ps the builder held 41 ps of the tree back as a reserve and
+# delayed every sink by it. A limit of 40 ps stays within the port registers' 5% of the
+# period about the mean and the clock check's 60 ps.
+export CTS_MAX_SKEW := 40
+export CTS_TRUNK_LAYERS := M5:M7
+# The tree's inner nets keep off M4, whose pitch and resistance suit the short signal
+# wires, while its leaf nets route as signals do.
+export MIN_CLK_ROUTING_LAYER := M5
+CTS_OWN_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_STAGES) $(CTS_TRUNK_LAYERS) $(CTS_CLUSTER_DIAMETER) \
+  $(CTS_BUFFER_DISTANCE)
+
+# HOLD REPAIR
+# The ingress registers are repaired to this much hold above the others: the hand-off's
+# bar of 7.4 ps and the 0.3 ps by which the router's timer and sign-off's differ,
+# rounded up. The repair at global route fixes setup once and then hold, so there the
+# margin would cost the ingress setup for good. It is left to the tree's repair and to
+# the routed rounds, which repair setup and hold together.
+export INGRESS_HOLD_MARGIN := 8
+export POST_READ_TCL := $(CURDIR)/tools/hooks/post_read_b0.tcl
+POST_READ_SOURCES := flow/ingress_hold.tcl
+POST_READ_SETTINGS := $(INGRESS_HOLD_MARGIN)
+
+# GLOBAL ROUTE
+# On the base, the repair at global route with a hold margin of zero padded ends that
+# already met hold, and the census of the routed base found none of those buffers
+# needed. A margin just below zero leaves such ends alone.
+export GROUTE_HOLD_MARGIN := -0.1
+endif
+
+ifeq ($(REVISION),b0)
+$(SUMS)/groute.sum $(RESULTS_DIR)/grouted.odb: private export INGRESS_HOLD_MARGIN := 0
+endif
+
 # GDS
 # The RAMs come with no layout and stay black boxes.
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -134,7 +223,7 @@ $(SUMS)/synth.sum: FORCE
 
 $(SUMS)/floorplan.sum: FORCE | $(NETLIST)
 	$(call input_sum,$(NETLIST) $(FUNC_SDC) flow/common.tcl flow/floorplan.tcl flow/floorplan.py \
-	  flow/pins.py flow/floorplan.toml $(POST_READ_TCL),$(STAGE_SETTINGS) $(TAP_CELL_NAME) $(TAP_DISTANCE))
+	  flow/pins.py flow/floorplan.toml $(POST_READ_TCL) $(POST_READ_SOURCES),$(STAGE_SETTINGS) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(POST_READ_SETTINGS))
 
 $(SUMS)/pdn.sum: FORCE | $(RESULTS_DIR)/floorplan.odb
 	$(call input_sum,$(RESULTS_DIR)/floorplan.def flow/common.tcl flow/pdn.tcl,$(STAGE_SETTINGS))
@@ -144,37 +233,48 @@ $(SUMS)/scan.sum: FORCE | $(RESULTS_DIR)/pdn.odb
 
 $(SUMS)/place.sum: FORCE | $(RESULTS_DIR)/scan.odb
 	$(call input_sum,$(RESULTS_DIR)/scan.def $(FUNC_SDC) flow/common.tcl flow/place.tcl flow/stitch.tcl \
-	  $(POST_READ_TCL) $(POST_PLACE_TCL),$(STAGE_SETTINGS) $(PLACE_DENSITY) $(INGRESS_FENCE_WIDTH) $(SYNC_FIRST_STAGE) \
-	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN))
+	  $(POST_READ_TCL) $(POST_READ_SOURCES) $(POST_PLACE_TCL),$(STAGE_SETTINGS) $(PLACE_DENSITY) $(INGRESS_FENCE_WIDTH) $(SYNC_FIRST_STAGE) \
+	  $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(POST_READ_SETTINGS))
 
-$(SUMS)/cts.sum: FORCE | $(RESULTS_DIR)/placed.odb
-	$(call input_sum,$(RESULTS_DIR)/placed.def $(FUNC_SDC) flow/common.tcl flow/cts.tcl flow/clock_report.tcl \
-	  flow/restitch.tcl $(RESULTS_DIR)/floorplan_plan.json $(POST_READ_TCL) $(POST_CTS_TCL),$(STAGE_SETTINGS) \
+$(SUMS)/spares.sum: FORCE | $(RESULTS_DIR)/placed.odb
+	$(call input_sum,$(RESULTS_DIR)/placed.def flow/common.tcl flow/spares.tcl,$(STAGE_SETTINGS) \
+	  $(SPARE_GROUP) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_REACH_UM))
+
+$(SUMS)/cts.sum: FORCE | $(RESULTS_DIR)/$(CTS_FROM).odb
+	$(call input_sum,$(RESULTS_DIR)/$(CTS_FROM).def $(FUNC_SDC) flow/common.tcl $(CTS_SCRIPT) flow/clock_report.tcl \
+	  $(CTS_SCAN_SCRIPT) $(RESULTS_DIR)/floorplan_plan.json $(POST_READ_TCL) $(POST_READ_SOURCES) $(POST_CTS_TCL),$(STAGE_SETTINGS) \
 	  $(CORNERS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) \
 	  $(CTS_MAX_SLEW) $(CTS_SLOW_OVER_FAST) $(CTS_LEAD_TOLERANCE) $(RAM_CLOCK_PIN) $(RAM_HOLD_COVER) \
-	  $(RAM_SETUP_KEEP) $(INPUT_REGISTER_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SYNC_FIRST_STAGE))
+	  $(RAM_SETUP_KEEP) $(INPUT_REGISTER_LEAD) $(HOLD_MARGIN) $(SETUP_MARGIN) $(SYNC_FIRST_STAGE) $(CTS_OWN_SETTINGS) $(POST_READ_SETTINGS))
 
 $(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
 	$(call input_sum,$(RESULTS_DIR)/cts.def $(FUNC_SDC) flow/common.tcl flow/groute.tcl flow/clock_report.tcl \
-	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(GROUTE_HOLD_MARGIN) $(SETUP_MARGIN) \
-	  $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(POST_READ_TCL) $(POST_READ_SOURCES),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(HOLD_MARGIN) $(GROUTE_HOLD_MARGIN) $(SETUP_MARGIN) \
+	  $(ROUTING_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(POST_READ_SETTINGS))
 
 $(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
 	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \
-	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
-	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTED_REPAIR_ROUNDS))
+	  $(POST_READ_TCL) $(POST_READ_SOURCES),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
+	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTED_REPAIR_ROUNDS) $(POST_READ_SETTINGS))
 
 $(SUMS)/final.sum: FORCE | $(RESULTS_DIR)/routed.odb
 	$(call input_sum,$(RESULTS_DIR)/routed.def $(FUNC_SDC) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
-	  $(POST_READ_TCL),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(FILL_CELLS))
+	  $(POST_READ_TCL) $(POST_READ_SOURCES),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(FILL_CELLS) $(POST_READ_SETTINGS))
 
 # SYNTHESIS
+# B0 takes the base's netlist as it stands, since synthesis at its own clock would give
+# another one.
 synth: $(NETLIST)
+ifeq ($(REVISION),b0)
+$(NETLIST):
+	$(MAKE) --no-print-directory REVISION=base synth
+else
 $(NETLIST): $(SUMS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(SYNTH_DIR) TOP=$(DESIGN_NAME) RTL_FILES="$(RTL_FILES)" \
 	  SDC=$(FUNC_SDC) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+endif
 
 # Cells and area of each unit, from a run that keeps the units apart. The layout takes
 # the flat netlist of the rule above.
@@ -218,15 +318,22 @@ $(RESULTS_DIR)/placed.odb: $(SUMS)/place.sum
 	@grep -h "^stitch:" $(BUILD)/logs/place.log
 	@cat $(REPORTS_DIR)/placed.slack.txt $(REPORTS_DIR)/placed.vt.txt
 
+spares: $(RESULTS_DIR)/spares.odb
+$(RESULTS_DIR)/spares.odb: $(SUMS)/spares.sum
+	$(PNR) flow/spares.tcl > $(BUILD)/logs/spares.log 2>&1 || { tail -20 $(BUILD)/logs/spares.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/placed.def > $(RESULTS_DIR)/spares.from
+	@grep -h "^spares:" $(BUILD)/logs/spares.log
+
 cts: $(RESULTS_DIR)/cts.odb
 $(RESULTS_DIR)/cts.odb: $(SUMS)/cts.sum
-	$(PNR) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
-	@sha256sum < $(RESULTS_DIR)/placed.def > $(RESULTS_DIR)/cts.from
+	$(PNR) $(CTS_SCRIPT) > $(BUILD)/logs/cts.log 2>&1 || { tail -20 $(BUILD)/logs/cts.log; exit 1; }
+	@sha256sum < $(RESULTS_DIR)/$(CTS_FROM).def > $(RESULTS_DIR)/cts.from
 	@grep -h "^cts:\|^restitch:" $(BUILD)/logs/cts.log
 	@cat $(REPORTS_DIR)/cts.figures.txt $(REPORTS_DIR)/cts.clock.txt
 
 groute: $(RESULTS_DIR)/grouted.odb
 $(RESULTS_DIR)/grouted.odb: $(SUMS)/groute.sum
+	@echo "groute: hold repair margin $(or $(GROUTE_HOLD_MARGIN),$(HOLD_MARGIN)) ps"
 	$(PNR) flow/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }
 	@sha256sum < $(RESULTS_DIR)/cts.def > $(RESULTS_DIR)/grouted.from
 	@cat $(REPORTS_DIR)/grouted.figures.txt
@@ -269,12 +376,43 @@ $(REPORTS_DIR)/placed.png: $(RESULTS_DIR)/placed.odb flow/image.tcl
 check-floorplan: $(RESULTS_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/floorplan.toml --lef-dir $(PLATFORM_DIR)/lef \
 	  --floorplan $(RESULTS_DIR)/floorplan.def --placed $(RESULTS_DIR)/$(LAST_STAGE).def \
-	  --scan-exclude '$(SCAN_EXCLUDE)' --first-stage '$(SYNC_FIRST_STAGE)' --chains $(SCAN_CHAINS) \
-	  --routing-layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+	  --scan-exclude '$(SCAN_EXCLUDE)' $(SPARE_SCAN_EXCLUDE:%='%') --first-stage '$(SYNC_FIRST_STAGE)' \
+	  --chains $(SCAN_CHAINS) --routing-layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# The scan chains of the last stage traced from port to port, with their clock leaf
+# changes and wire. The spare flops stay off the chains.
+.PHONY: check-scan-order
+check-scan-order: $(RESULTS_DIR)/placed.odb
+	python3 scripts/check_scan_order.py --def $(RESULTS_DIR)/$(LAST_STAGE).def --chains $(SCAN_CHAINS) \
+	  --first-stage '$(SYNC_FIRST_STAGE)' $(SPARE_SCAN_EXCLUDE:%=--spare '%')
+
+# The floorplan check on a copy of the spared design in which one spare flop has lost
+# its spare name. It must fail on the scan flops and on nothing else.
+SPARES_PLANTED := $(BUILD)/spares_planted
+.PHONY: check-floorplan-spares-planted spares-list
+check-floorplan-spares-planted: $(RESULTS_DIR)/spares.odb
+	@mkdir -p $(SPARES_PLANTED)
+	python3 scripts/plant_spare.py --def $(RESULTS_DIR)/spares.def --pattern '$(SPARE_SCAN_EXCLUDE)' \
+	  --out $(SPARES_PLANTED)/spares.def
+	python3 scripts/check_floorplan.py --settings flow/floorplan.toml --lef-dir $(PLATFORM_DIR)/lef \
+	  --floorplan $(RESULTS_DIR)/floorplan.def --placed $(SPARES_PLANTED)/spares.def \
+	  --scan-exclude '$(SCAN_EXCLUDE)' '$(SPARE_SCAN_EXCLUDE)' --first-stage '$(SYNC_FIRST_STAGE)' \
+	  --chains $(SCAN_CHAINS) --routing-layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+	  > $(SPARES_PLANTED)/check.log; cat $(SPARES_PLANTED)/check.log; \
+	  grep -q "^FAIL scan flops:" $(SPARES_PLANTED)/check.log \
+	  && [ "$$(grep -c '^FAIL [a-z]' $(SPARES_PLANTED)/check.log)" = 1 ] \
+	  || { echo "$@: the renamed spare flop was not found"; exit 1; }
+
+# The hand-off list of the spares, whose every group must hold the whole mix.
+SPARE_MIX = $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH) $(SPARE_GROUP)
+spares-list: $(RESULTS_DIR)/final.odb
+	@mkdir -p $(BUILD)/handoff
+	python3 scripts/spares_list.py $(RESULTS_DIR)/final.def --mix $(SPARE_MIX) \
+	  --out $(BUILD)/handoff/$(DESIGN_NAME)_spares.tsv
 
 # The last stage reached is the furthest one that was built from the present result of
 # the stage before it: each stage after placement keeps the hash of the DEF it read.
-LAYOUT_STAGES := placed cts grouted routed final
+LAYOUT_STAGES := placed $(SPARES_STAGE) cts grouted routed final
 LAST_STAGE = $(shell last=placed; for stage in $(wordlist 2,9,$(LAYOUT_STAGES)); do \
   [ -f $(RESULTS_DIR)/$$stage.from ] && sha256sum < $(RESULTS_DIR)/$$last.def | cmp -s - $(RESULTS_DIR)/$$stage.from \
   || break; last=$$stage; done; echo $$last)
@@ -291,7 +429,7 @@ check-vt: $(RESULTS_DIR)/placed.odb
 # The clock tree's own aims: skew and insertion delay over every register and RAM of a
 # clock, and the RAM clocks close to their drivers.
 CLOCK_MAX_SKEW := 60
-CLOCK_MAX_INSERTION := 420
+CLOCK_MAX_INSERTION := $(if $(filter b0,$(REVISION)),330,420)
 RAM_LEAD_RANGE := -10 50
 check-clocks: $(RESULTS_DIR)/placed.odb
 	@test "$(LAST_STAGE)" != placed || { echo "check-clocks: no clock tree has been built"; exit 1; }
@@ -326,8 +464,9 @@ EQUIV_ARGS = --top $(DESIGN_NAME) --stages $(SYNTH_DIR)/stages --platform $(PLAT
 equiv: $(RESULTS_DIR)/placed.odb
 	$(EQUIV) --netlist $(RESULTS_DIR)/$(LAST_STAGE).v --run $(EQUIV_DIR) $(EQUIV_ARGS)
 
-early: $(RESULTS_DIR)/placed.odb
-	$(PIN) signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/results/placed.def
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME)$(if $(filter b0,$(REVISION)),_b0).toml
+early: $(RESULTS_DIR)/$(CTS_FROM).odb
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/results/$(CTS_FROM).def
 
 # ECO REVISION
 # The second stepping runs clk at 892.9 ps. A round times the database before it on that
@@ -423,6 +562,7 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SPEF ?= build/signoff/$(DESIGN_NAME)/parasitics
 ECO_HANDOFF_SPEF ?= build/signoff/$(DESIGN_NAME)_eco/parasitics
+B0_SPEF := build/signoff/$(DESIGN_NAME)_b0/parasitics
 TIMER := $(PIN) openroad -threads $(THREADS) -no_init -exit
 spef_name = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
@@ -488,8 +628,9 @@ $(3)/work/views_$(6).tsv: $(3)/$(DESIGN_NAME)_$(6).lib $(3)/$(DESIGN_NAME).v $(3
 	  > $(3)/work/views_$(6).model.log 2>&1 || { tail -20 $(3)/work/views_$(6).model.log; exit 1; }
 endef
 
-# A revision $(1): its results $(2), hand-off folder $(3), sign-off parasitics $(4) and
-# clock period $(5).
+# A revision $(1): its results $(2), hand-off folder $(3), sign-off parasitics $(4),
+# clock period $(5) and, where given, an abstract $(6) that its own must equal in every
+# pin and in the macro's size, origin and class.
 define handoff_revision
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_constraints,$(1),$(2),$(3),$(4),$(5),$(mode),$(corner)))))
@@ -524,12 +665,18 @@ HANDOFF_COMPARE += python3 scripts/compare_slack.py --title "$(1) constraints" -
 HANDOFF_CHECK += $(PIN) python3 scripts/check_handoff.py --views $(3) --design $(DESIGN_NAME) \
   --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --rtl rtl/$(DESIGN_NAME).sv --def $(2)/final.def \
   --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --top-signal-layer $(MAX_ROUTING_LAYER) \
-  --supply-layer M9 || failed="$$$$failed $(1)-views-read";
+  --supply-layer M9 $(if $(6),--reference-lef $(6)) || failed="$$$$failed $(1)-views-read";
 endef
 
 HANDOFF_TIMING := flow/common.tcl flow/handoff_timing.tcl flow/port_slack.tcl
+ifeq ($(REVISION),b0)
+# B0 keeps the base's outline and pins, so its abstract is held to the base's.
+$(eval $(call handoff_revision,b0,$(RESULTS_DIR),$(BUILD)/handoff,$(B0_SPEF),$(CLK_PERIOD_PS),\
+  build/flow/handoff/$(DESIGN_NAME).lef))
+else
 $(eval $(call handoff_revision,base,$(RESULTS_DIR),$(BUILD)/handoff,$(HANDOFF_SPEF),$(CLK_PERIOD_PS)))
 $(eval $(call handoff_revision,eco,$(ECO_RESULTS),$(ECO_BUILD)/handoff,$(ECO_HANDOFF_SPEF),$(ECO_PERIOD_PS)))
+endif
 
 # Every comparison and check runs, and the target fails when any of them failed.
 .PHONY: handoff handoff-compare check-handoff
@@ -570,7 +717,33 @@ signoff: route
 	$(SIGNOFF_MAKE) scan-shift SCAN_NETLIST=$(ECO_RESULTS)/final.v SCAN_BUILD=$(ECO_BUILD)/scan || failed="$$failed scan-shift-eco"; \
 	$(SIGNOFF_MAKE) -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
 	$(SIGNOFF_MAKE) -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \
+	$(SIGNOFF_MAKE) signoff-b0 || failed="$$failed b0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
+
+# Revision B0 from the base's netlist to GDS in its own folder, its sign-off, and then
+# the project's checks of B0.
+B0_MAKE = $(SIGNOFF_MAKE) REVISION=b0
+.PHONY: b0 signoff-b0
+b0:
+	$(B0_MAKE) route
+
+signoff-b0:
+	@failed=""; \
+	$(B0_MAKE) route || failed="$$failed route"; \
+	$(PIN) signoff run signoff/$(DESIGN_NAME)_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(B0_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(B0_MAKE) check-scan-order || failed="$$failed check-scan-order"; \
+	$(B0_MAKE) check-floorplan-spares-planted || failed="$$failed check-floorplan-spares-planted"; \
+	$(B0_MAKE) spares-list || failed="$$failed spares-list"; \
+	$(B0_MAKE) check-slack || failed="$$failed check-slack"; \
+	$(B0_MAKE) check-vt || failed="$$failed check-vt"; \
+	$(B0_MAKE) check-clocks || failed="$$failed check-clocks"; \
+	$(B0_MAKE) scan-shift SCAN_NETLIST=build/b0/results/final.v SCAN_BUILD=build/b0/scan || failed="$$failed scan-shift"; \
+	$(B0_MAKE) equiv || failed="$$failed equiv"; \
+	$(B0_MAKE) hold-removal || failed="$$failed hold-removal"; \
+	$(B0_MAKE) -j $(THREADS) handoff THREADS=1 || failed="$$failed handoff"; \
+	$(B0_MAKE) -j $(THREADS) check-handoff THREADS=1 || failed="$$failed check-handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-b0: failed:$$failed"; exit 1; fi; echo "signoff-b0: every step passed"
 
 clean:
 	rm -rf $(BUILD)

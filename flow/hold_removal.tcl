@@ -34,7 +34,10 @@ proc driver_of {net} {
 }
 
 proc kind_of {name} {
-  if {[is_port $name]} { return port }
+  if {[is_port $name]} {
+    if {[dict exists $::ingress_ports $name]} { return ingress }
+    return port
+  }
   set cell [get_cells -of_objects [get_pins $name]]
   if {[string match fakeram* [get_property $cell ref_name]]} { return ram }
   return register
@@ -125,6 +128,30 @@ proc worst_startpoint {name} {
   }
 }
 
+# HOLD BARS
+# Every endpoint that an ingress port reaches must keep the ingress bar, and every other
+# endpoint zero. The estimate takes the bar of a cell as the highest bar among the
+# endpoints that it reaches, which can only send more cells to the exact re-time.
+set ingress_bar $::env(REMOVAL_INGRESS_BAR_PS)
+set ingress_ports {}
+set ingress_objects {}
+foreach pattern $::env(REMOVAL_INGRESS_PORTS) {
+  set ports [get_ports -quiet $pattern]
+  if {![llength $ports]} { error "no port matches the ingress pattern $pattern" }
+  foreach port $ports { dict set ingress_ports [get_full_name $port] 1 }
+  lappend ingress_objects {*}$ports
+}
+set ingress_ends {}
+foreach pin [get_fanout -from $ingress_objects -endpoints_only -flat] {
+  dict set ingress_ends [get_full_name $pin] 1
+}
+if {![dict size $ingress_ends]} { error "the ingress ports reach no endpoint" }
+
+proc bar_of {end} {
+  if {[dict exists $::ingress_ends $end]} { return $::ingress_bar }
+  return 0.0
+}
+
 # Figures of a run, one a line, each written as it is known.
 set out $::env(REMOVAL_OUT)
 set summary $out.[expr {[info exists ::env(REMOVAL_EXACT)] ? "exact" : "estimate"}].txt
@@ -135,30 +162,57 @@ proc note {figure value} {
   close $file
 }
 
+# CELLS
+# The hold buffers and delay cells of the revision's netlist, which must be exactly those
+# of the layout.
+set cells {}
+set file [open $::env(REMOVAL_CELLS)]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] name kind master change
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} { error "$name of the cell list is not in the layout" }
+  if {[get_property $cell ref_name] ne $master} {
+    error "$name is [get_property $cell ref_name] in the layout and $master in the netlist"
+  }
+  dict set cells $name [list $kind $master $change]
+}
+close $file
+set layout_cells 0
+foreach cell [get_cells -quiet hold*] {
+  if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} { incr layout_cells }
+}
+foreach cell [get_cells -quiet -filter "ref_name =~ HB*xp67_ASAP7_75t_*" *] {
+  if {![regexp {^hold[0-9]+$} [get_full_name $cell]]} { incr layout_cells }
+}
+if {$layout_cells != [dict size $cells]} {
+  error "the layout has $layout_cells hold buffers and delay cells, the cell list [dict size $cells]"
+}
+
 set started [clock seconds]
 if {![info exists ::env(REMOVAL_EXACT)]} {
   note hold_wns_ps [format %.3f [sta::worst_slack -min]]
   note setup_wns_ps [format %.3f [sta::worst_slack -max]]
 
-  # BUFFERS
-  # Every hold buffer and delay cell that hold repair added, by the name it gives them.
-  set buffers {}
-  foreach cell [get_cells hold*] {
-    if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {
-      lappend buffers [get_full_name $cell]
+  set ingress_reach {}
+  if {$ingress_bar > 0} {
+    foreach pin [get_fanin -to [lmap end [dict keys $ingress_ends] { pin_or_port $end }] -flat] {
+      dict set ingress_reach [get_full_name $pin] 1
     }
   }
 
   # FIRST-ORDER ESTIMATE
-  # Without the buffer, the worst hold path through it loses the buffer's early delay and
-  # the wire behind it. Setup can only suffer at the driver, which takes on the buffer's
-  # load, and is taken to lose at most the buffer's own late delay.
+  # Without a hold buffer, the worst hold path through it loses the buffer's early delay
+  # and the wire behind it. Setup can only suffer at the driver, which takes on the
+  # buffer's load, and is taken to lose at most the buffer's own late delay. A delay cell
+  # keeps its wires and gets a plain buffer, whose delay the estimate takes as zero, and
+  # setup is taken as it stands at the driver.
   set table [open $out.estimate.tsv w]
-  puts $table [join {buffer master input_net output_net driver loads hold_slack_ps buffer_delay_ps wire_delay_ps
-    estimate_ps setup_slack_ps buffer_late_ps setup_estimate_ps startpoint start_kind start_leaf endpoint end_kind
-    end_leaf} "\t"]
-  foreach name $buffers {
-    set cell [get_cells $name]
+  puts $table [join {cell kind master change input_net output_net driver loads bar_ps hold_slack_ps cell_delay_ps
+    wire_delay_ps estimate_ps setup_slack_ps cell_late_ps setup_estimate_ps startpoint start_kind start_leaf
+    endpoint end_kind end_leaf} "\t"]
+  dict for {name properties} $cells {
+    lassign $properties kind master change
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
     set input_net [net_of $input]
@@ -170,24 +224,25 @@ if {![info exists ::env(REMOVAL_EXACT)]} {
     set loads [concat $loads [lmap port [get_ports -quiet -of_objects [get_nets $output_net]] {
       get_full_name $port
     }]]
+    set bar [expr {[dict exists $ingress_reach $name/Y] ? $ingress_bar : 0.0}]
 
-    set row [list $name [get_property $cell ref_name] $input_net $output_net $driver [join $loads " "]]
+    set row [list $name $kind $master $change $input_net $output_net $driver [join $loads " "] $bar]
     lassign [worse_edge $output min] edge slack
     if {$slack eq "inf"} {
       lappend row inf 0 0 inf
       set ends [list "" "" "" "" "" ""]
     } else {
-      set buffer_delay [expr {[value $output arrival_min_$edge] - [value $input arrival_min_$edge]}]
+      set cell_delay [expr {[value $output arrival_min_$edge] - [value $input arrival_min_$edge]}]
       set wire_delay 0.0
       set worst_load ""
       foreach load [get_pins -quiet -of_objects [get_nets $output_net] -filter "direction == input"] {
         if {$worst_load eq "" || [value $load slack_min] < [value $worst_load slack_min]} { set worst_load $load }
       }
-      if {$worst_load ne ""} {
+      if {$change eq "remove" && $worst_load ne ""} {
         set wire_delay [expr {[value $worst_load arrival_min_$edge] - [value $output arrival_min_$edge]}]
       }
-      lappend row [format %.3f $slack] [format %.3f $buffer_delay] [format %.3f $wire_delay] \
-        [format %.3f [expr {$slack - $buffer_delay - $wire_delay}]]
+      lappend row [format %.3f $slack] [format %.3f $cell_delay] [format %.3f $wire_delay] \
+        [format %.3f [expr {$slack - $cell_delay - $wire_delay}]]
 
       # The path's ends and the clock leaf of each: the net on the clock pin of the
       # register or RAM.
@@ -205,7 +260,7 @@ if {![info exists ::env(REMOVAL_EXACT)]} {
     set driver_slack [value [pin_or_port $driver] slack_max]
     lassign [worse_edge $output max] edge late_slack
     set late_delay 0.0
-    if {$late_slack ne "inf"} {
+    if {$late_slack ne "inf" && $change eq "remove"} {
       set late_delay [expr {[value $output arrival_max_$edge] - [value $input arrival_max_$edge]}]
     }
     set setup_estimate inf
@@ -219,48 +274,70 @@ if {![info exists ::env(REMOVAL_EXACT)]} {
     puts $table [join $row "\t"]
   }
   close $table
-  note buffers [llength $buffers]
+  note cells [dict size $cells]
+  note ingress_endpoints [dict size $ingress_ends]
+  note ingress_fanin_pins [dict size $ingress_reach]
   note estimate_s [expr {[clock seconds] - $started}]
   exit
 }
 
 # EXACT RE-TIME
-# Each buffer in the list is taken out: its loads move to the net that drives it, and
-# that net gets the two extracted networks joined where the buffer stood. Buffers whose
-# drivers reach no common endpoint are taken out together and timed in one pass, since
-# none of them can change the others' endpoints.
+# Each hold buffer in the list is taken out: its loads move to the net that drives it, and
+# that net gets the two extracted networks joined where the buffer stood. Each delay cell
+# gets its plain buffer on the same wires. Cells whose drivers reach no common endpoint
+# are changed together and timed in one pass, since none of them can change the others'
+# endpoints.
 set pieces $::env(REMOVAL_PIECES)
 set candidates {}
 set file [open $::env(REMOVAL_EXACT)]
 gets $file
 while {[gets $file line] >= 0} {
-  lassign [split $line "\t"] name input_net output_net driver loads
-  dict set candidates $name [list $input_net $output_net $driver $loads]
+  lassign [split $line "\t"] name change master input_net output_net driver loads
+  dict set candidates $name [list $input_net $output_net $driver $loads $change $master]
 }
 close $file
 
 # BATCHES
-set endpoint_batch {}
-set batches {}
 set reach {}
-foreach name [dict keys $candidates] {
-  lassign [dict get $candidates $name] input_net output_net driver
-  set ends [lmap pin [get_fanout -from [pin_or_port $driver] -endpoints_only -flat] { pin_name $pin }]
-  dict set reach $name $ends
-  set taken {}
-  lappend ends net:$input_net net:$output_net
-  foreach end $ends {
-    if {[dict exists $endpoint_batch $end]} {
-      foreach batch [dict get $endpoint_batch $end] { dict set taken $batch 1 }
+proc batches_of {names} {
+  set endpoint_batch {}
+  set batches {}
+  foreach name $names {
+    lassign [dict get $::candidates $name] input_net output_net driver
+    set ends [lmap pin [get_fanout -from [pin_or_port $driver] -endpoints_only -flat] { pin_name $pin }]
+    dict set ::reach $name $ends
+    set taken {}
+    lappend ends net:$input_net net:$output_net
+    foreach end $ends {
+      if {[dict exists $endpoint_batch $end]} {
+        foreach batch [dict get $endpoint_batch $end] { dict set taken $batch 1 }
+      }
     }
+    set batch 0
+    while {[dict exists $taken $batch]} { incr batch }
+    foreach end $ends { dict lappend endpoint_batch $end $batch }
+    dict lappend batches $batch $name
   }
-  set batch 0
-  while {[dict exists $taken $batch]} { incr batch }
-  foreach end $ends { dict lappend endpoint_batch $end $batch }
-  dict lappend batches $batch $name
+  return $batches
 }
-note exact_buffers [dict size $candidates]
-note exact_batches [dict size $batches]
+
+set removals {}
+set swaps {}
+dict for {name properties} $candidates {
+  if {[lindex $properties 4] eq "remove"} { lappend removals $name } else { lappend swaps $name }
+}
+set removal_batches [batches_of $removals]
+set swap_batches [batches_of $swaps]
+note exact_removals [llength $removals]
+note exact_swaps [llength $swaps]
+note exact_batches [expr {[dict size $removal_batches] + [dict size $swap_batches]}]
+
+# The slack at every driver before any change, to show that each change was undone.
+set untouched {}
+dict for {name properties} $candidates {
+  dict set untouched $name [value [pin_or_port [lindex $properties 2]] slack_min]
+}
+note baseline_s [expr {[clock seconds] - $started}]
 
 proc take_out {name} {
   lassign [dict get $::candidates $name] input_net output_net driver loads
@@ -318,35 +395,90 @@ proc write_batch {path names restored} {
   close $file
 }
 
+proc swap_to {name master} {
+  replace_cell [get_cells $name] $master
+  if {[get_property [get_cells $name] ref_name] ne $master} { error "$name did not become $master" }
+}
+
+# The endpoint furthest below its bar, or least above it, and the worst setup endpoint.
+proc measure {table name batch} {
+  set hold {margin inf}
+  set setup {slack inf}
+  foreach end [dict get $::reach $name] {
+    set object [pin_or_port $end]
+    set slack [value $object slack_min]
+    if {$slack ne "inf"} {
+      set bar [bar_of $end]
+      if {[dict get $hold margin] eq "inf" || $slack - $bar < [dict get $hold margin]} {
+        set hold [list margin [expr {$slack - $bar}] slack [format %.3f $slack] bar $bar end $end]
+      }
+    }
+    set slack [value $object slack_max]
+    if {$slack ne "inf" && ([dict get $setup slack] eq "inf" || $slack < [dict get $setup slack])} {
+      set setup [list slack $slack end $end]
+    }
+  }
+
+  # The worst path where the cell stands, or stood, which the estimate is compared with.
+  lassign [dict get $::candidates $name] input_net output_net driver loads change
+  set objects [get_pins $name/Y]
+  if {$change eq "remove"} { set objects [lmap load $loads { pin_or_port $load }] }
+  set path inf
+  foreach object $objects {
+    set slack [value $object slack_min]
+    if {$slack ne "inf" && ($path eq "inf" || $slack < $path)} { set path $slack }
+  }
+  set row [list $name $batch [llength [dict get $::reach $name]]]
+  if {[dict get $hold margin] eq "inf"} {
+    lappend row inf 0 ""
+  } else {
+    lappend row [dict get $hold slack] [dict get $hold bar] [dict get $hold end]
+  }
+  lappend row [expr {$path eq "inf" ? "inf" : [format %.3f $path]}]
+  if {[dict get $setup slack] eq "inf"} {
+    lappend row inf ""
+  } else {
+    lappend row [format %.3f [dict get $setup slack]] [dict get $setup end]
+  }
+  puts $table [join $row "\t"]
+}
+
 set table [open $out.exact.tsv w]
-puts $table [join {buffer batch endpoints hold_slack_ps hold_endpoint setup_slack_ps setup_endpoint} "\t"]
+puts $table [join {cell batch endpoints hold_slack_ps hold_bar_ps hold_endpoint path_slack_ps setup_slack_ps
+  setup_endpoint} "\t"]
+
+# REMOVALS
 set previous {}
-dict for {batch names} $batches {
+dict for {batch names} $removal_batches {
   foreach name $previous { put_back $name }
   foreach name $names { take_out $name }
   write_batch $out.batch.spef $names $previous
   read_spef $out.batch.spef
-  foreach name $names {
-    set worst {min inf max inf}
-    foreach end [dict get $reach $name] {
-      foreach side {min max} {
-        set slack [value [pin_or_port $end] slack_$side]
-        if {$slack ne "inf" && ([dict get $worst $side] eq "inf" || $slack < [dict get $worst $side])} {
-          dict set worst $side $slack
-          dict set worst $side.end $end
-        }
-      }
-    }
-    set row [list $name $batch [llength [dict get $reach $name]]]
-    foreach side {min max} {
-      set slack [dict get $worst $side]
-      if {$slack ne "inf"} { set slack [format %.3f $slack] }
-      lappend row $slack [expr {[dict exists $worst $side.end] ? [dict get $worst $side.end] : ""}]
-    }
-    puts $table [join $row "\t"]
-  }
+  foreach name $names { measure $table $name removal$batch }
   flush $table
   set previous $names
 }
+if {[llength $previous]} {
+  foreach name $previous { put_back $name }
+  write_batch $out.batch.spef {} $previous
+  read_spef $out.batch.spef
+}
+note removals_s [expr {[clock seconds] - $started}]
+
+# SWAPS
+dict for {batch names} $swap_batches {
+  foreach name $names { swap_to $name [lindex [dict get $candidates $name] 4] }
+  foreach name $names { measure $table $name swap$batch }
+  foreach name $names { swap_to $name [lindex [dict get $cells $name] 1] }
+  flush $table
+}
 close $table
+note swaps_s [expr {[clock seconds] - $started}]
+
+set changed 0
+dict for {name slack} $untouched {
+  set now [value [pin_or_port [lindex [dict get $candidates $name] 2]] slack_min]
+  if {$now ne $slack && ($now eq "inf" || $slack eq "inf" || abs($now - $slack) > 1e-3)} { incr changed }
+}
+if {$changed} { error "$changed drivers did not return to their slack once every change was undone" }
 note exact_s [expr {[clock seconds] - $started}]

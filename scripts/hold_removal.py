@@ -2,16 +2,20 @@
 import argparse
 import collections
 import csv
+import fnmatch
 import math
 import os
 import random
 import re
 import sys
 
-from hold_census import stage_of_buffers
-
-CLASSES = ["scan input", "register to register", "input port", "clock-leaf crossing", "output port"]
-STAGES = [("cts", "clock tree"), ("grouted", "global route"), ("routed", "routed repair")]
+KINDS = ["hold buffer", "delay cell"]
+CLASSES = ["scan input", "register to register", "ingress input", "other input port", "clock-leaf crossing",
+           "output port"]
+STAGES = {"placed": "placement", "cts": "clock tree", "grouted": "global route", "routed": "routed repair"}
+HOLD_NAME = re.compile(r"^hold\d+$")
+DELAY_MASTER = re.compile(r"^HB[1-4]xp67_")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule"}
 
 
 def fail(message):
@@ -151,34 +155,102 @@ def merged_block(spef, buffer, input_net, output_net):
     return lines, input_block, output_block
 
 
+# CELLS
+def instances(path):
+    found = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    with open(path) as netlist:
+        for master, name in pattern.findall(netlist.read()):
+            if master not in KEYWORDS:
+                found[name.lstrip("\\")] = master
+    if not found:
+        fail(f"{path} has no instances")
+    return found
+
+
+# A delay cell goes back to the last plain buffer that it was before the stage that sized
+# it. One that was a delay cell in every netlist gets the plain buffer of its threshold.
+def plain_master(master, history, plain_buffer):
+    plain = [index for index, (_, earlier) in enumerate(history) if not DELAY_MASTER.match(earlier)]
+    if plain:
+        index = plain[-1]
+        return history[index][1], history[index][0], history[index + 1][0]
+    return DELAY_MASTER.sub(plain_buffer + "_", master), "none", history[0][0]
+
+
+def cells(args):
+    revision = instances(args.netlist)
+    stages = []
+    for item in args.stages:
+        stage, path = item.split("=", 1)
+        if stage not in STAGES:
+            fail(f"unknown stage {stage}")
+        stages.append((STAGES[stage], instances(path)))
+
+    rows = []
+    for name, master in revision.items():
+        seen = [(label, found[name]) for label, found in stages if name in found]
+        if HOLD_NAME.match(name):
+            rows.append([name, "hold buffer", master, "remove", "", seen[0][0] if seen else "revision"])
+        elif DELAY_MASTER.match(master):
+            plain, origin, sized = plain_master(master, seen + [("revision", master)], args.plain_buffer)
+            if not plain.startswith("BUF"):
+                fail(f"{name} was {plain} before it became {master}, which is no plain buffer")
+            barred = [pattern for pattern in args.dont_use if fnmatch.fnmatchcase(plain, pattern)]
+            if barred:
+                fail(f"{name} would go back to {plain}, which the don't-use pattern {barred[0]} bars")
+            rows.append([name, "delay cell", master, plain, origin, sized])
+    counts = collections.Counter(row[1] for row in rows)
+    if not counts["hold buffer"]:
+        fail(f"{args.netlist} has no hold buffers")
+    with open(args.out, "w") as handle:
+        handle.write("cell\tkind\tmaster\tchange\torigin\tstage\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    fresh = sum(row[1] == "delay cell" and row[4] == "none" for row in rows)
+    print(f"hold_removal: {counts['hold buffer']} hold buffers and {counts['delay cell']} delay cells, "
+          f"{fresh} of these with no plain buffer in the stage netlists")
+
+
 # PREPARE
 def prepare(args):
     rows = read_table(args.estimate)
-    chosen = [row for row in rows if number(row["estimate_ps"]) < args.margin_ps]
-    others = [row for row in rows if row not in chosen and number(row["estimate_ps"]) != math.inf]
-    sample = random.Random(args.seed).sample(others, min(args.sample, len(others)))
+    for row in rows:
+        row["limit"] = number(row["bar_ps"]) + args.margin_ps
+        if args.every_delay_cell and row["kind"] == "delay cell" and number(row["estimate_ps"]) != math.inf:
+            row["limit"] = math.inf
+    chosen = [row for row in rows if number(row["estimate_ps"]) < row["limit"]]
+    sample = []
+    for kind in KINDS:
+        others = [row for row in rows if row["kind"] == kind and number(row["estimate_ps"]) != math.inf
+                  and number(row["estimate_ps"]) >= row["limit"]]
+        sample += random.Random(args.seed).sample(others, min(args.sample, len(others)))
     chosen += sample
-    nets = {row["input_net"] for row in chosen} | {row["output_net"] for row in chosen}
+    removed = [row for row in chosen if row["change"] == "remove"]
+    nets = {row["input_net"] for row in removed} | {row["output_net"] for row in removed}
     spef = Spef(args.spef, nets)
     os.makedirs(args.pieces, exist_ok=True)
     with open(os.path.join(args.pieces, "header.spef"), "w") as handle:
         handle.write("".join(spef.header))
-    for row in chosen:
-        merged, input_block, output_block = merged_block(spef, row["buffer"], row["input_net"], row["output_net"])
+    for row in removed:
+        merged, input_block, output_block = merged_block(spef, row["cell"], row["input_net"], row["output_net"])
         pieces = {"merged": merged, "input": input_block, "output": output_block}
         for kind, lines in pieces.items():
-            with open(os.path.join(args.pieces, f"{row['buffer']}.{kind}.spef"), "w") as handle:
+            with open(os.path.join(args.pieces, f"{row['cell']}.{kind}.spef"), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
         ids = used_ids(merged + input_block + output_block)
-        with open(os.path.join(args.pieces, f"{row['buffer']}.map"), "w") as handle:
+        with open(os.path.join(args.pieces, f"{row['cell']}.map"), "w") as handle:
             handle.write("\n".join(spef.map_lines[key] for key in sorted(ids, key=lambda key: int(key[1:]))) + "\n")
     with open(args.out, "w") as handle:
-        handle.write("buffer\tinput_net\toutput_net\tdriver\tloads\tsampled\n")
+        handle.write("cell\tchange\tmaster\tinput_net\toutput_net\tdriver\tloads\tsampled\n")
         for row in chosen:
-            handle.write("\t".join([row["buffer"], row["input_net"], row["output_net"], row["driver"], row["loads"],
-                                    "1" if row in sample else "0"]) + "\n")
-    print(f"hold_removal: {len(chosen) - len(sample)} buffers below {args.margin_ps} ps and "
-          f"{len(sample)} sampled beyond it go to the exact re-time")
+            handle.write("\t".join([row["cell"], row["change"], row["master"], row["input_net"], row["output_net"],
+                                    row["driver"], row["loads"], "1" if row in sample else "0"]) + "\n")
+    for kind in KINDS:
+        near = sum(row["kind"] == kind and row not in sample for row in chosen)
+        drawn = sum(row["kind"] == kind for row in sample)
+        print(f"hold_removal: {near} {kind}s near their bar or timed in full and {drawn} sampled beyond "
+              f"the margin go to the exact re-time")
 
 
 # PLANTED CASE
@@ -250,10 +322,12 @@ def join_nets(nets, buffer):
 
 
 def bypass(args):
-    rows = {row["buffer"]: row for row in read_table(args.estimate)}
+    rows = {row["cell"]: row for row in read_table(args.estimate)}
     if args.buffer not in rows:
         fail(f"{args.buffer} is not in {args.estimate}")
     row = rows[args.buffer]
+    if row["change"] != "remove":
+        fail(f"{args.buffer} is a delay cell, which the census never takes out")
     os.makedirs(args.out, exist_ok=True)
     bypass_def(args.defin, os.path.join(args.out, "final.def"), args.buffer)
 
@@ -291,10 +365,14 @@ def bypass(args):
 
 
 # CENSUS
+Decision = collections.namedtuple("Decision", "method needed slack bar setup")
+
 
 def path_class(row):
+    if row["start_kind"] == "ingress":
+        return "ingress input"
     if row["start_kind"] == "port":
-        return "input port"
+        return "other input port"
     if row["end_kind"] == "port":
         return "output port"
     if row["start_leaf"] and row["end_leaf"] and row["start_leaf"] != row["end_leaf"]:
@@ -307,99 +385,150 @@ def path_class(row):
 def decide(estimate, exact, margin):
     decisions = {}
     for row in estimate:
-        name = row["buffer"]
+        name = row["cell"]
         value = number(row["estimate_ps"])
+        bar = number(row["bar_ps"])
         if value == math.inf:
-            decisions[name] = ("no hold path", False, math.inf, number(row["setup_estimate_ps"]))
+            decisions[name] = Decision("no hold path", False, math.inf, bar, number(row["setup_estimate_ps"]))
         elif name in exact:
             hold = number(exact[name]["hold_slack_ps"])
-            decisions[name] = ("exact", hold < 0, hold, number(exact[name]["setup_slack_ps"]))
-        elif value < margin:
-            fail(f"{name} is below the margin but has no exact re-time")
+            end_bar = number(exact[name]["hold_bar_ps"])
+            decisions[name] = Decision("exact", hold < end_bar, hold, end_bar, number(exact[name]["setup_slack_ps"]))
+        elif value < bar + margin:
+            fail(f"{name} is less than the margin above its bar but has no exact re-time")
         else:
-            decisions[name] = ("estimate", value < 0, value, number(row["setup_estimate_ps"]))
+            decisions[name] = Decision("estimate", value < bar, value, bar, number(row["setup_estimate_ps"]))
     return decisions
 
 
+def share(part, whole):
+    return f"{100.0 * part / whole:5.1f}%" if whole else "    -"
+
+
+def share_table(title, needed, totals):
+    lines = [f"{title:22} {'total':>6} {'needed':>7} {'share':>6} {'not needed':>11} {'share':>6}"]
+    rows = [(f"{kind}s", needed[kind], totals[kind]) for kind in KINDS]
+    rows.append(("together", sum(needed.values()), sum(totals.values())))
+    for label, count, total in rows:
+        lines.append(f"  {label:20} {total:6d} {count:7d} {share(count, total)} {total - count:11d} "
+                     f"{share(total - count, total)}")
+    return lines
+
+
 def census(args):
-    stages = stage_of_buffers([(label, path) for (stage, label), path in zip(STAGES, args.stages)])
-    with open(args.netlist) as netlist:
-        listed = set(re.findall(r"^\s*\S+\s+(hold\d+)\s*\(", netlist.read(), re.M))
-    if not listed:
-        fail(f"{args.netlist} has no hold buffers")
+    cells = {row["cell"]: row for row in read_table(args.cells)}
+    totals = collections.Counter(row["kind"] for row in cells.values())
     modes = {}
     for item in args.mode:
-        mode, estimate_path, exact_path = item.split("=", 1)[0], *item.split("=", 1)[1].split(",")
+        mode, paths = item.split("=", 1)
+        estimate_path, exact_path = paths.split(",")
         estimate = read_table(estimate_path)
-        exact = {row["buffer"]: row for row in read_table(exact_path)}
+        exact = {row["cell"]: row for row in read_table(exact_path)}
+        timed = {row["cell"] for row in estimate}
+        if timed != set(cells):
+            fail(f"mode {mode} timed {len(timed)} cells, the netlist has {len(cells)}")
+        for row in estimate:
+            listed = cells[row["cell"]]
+            if (row["kind"], row["change"]) != (listed["kind"], listed["change"]):
+                fail(f"mode {mode} timed {row['cell']} as a {row['kind']} ({row['change']}), "
+                     f"the cell list has a {listed['kind']} ({listed['change']})")
+        if set(exact) - timed:
+            fail(f"mode {mode} has an exact re-time of cells that it did not estimate")
         modes[mode] = (estimate, exact, decide(estimate, exact, args.margin_ps))
 
     lines = []
-    total = None
     needed_any = collections.defaultdict(bool)
     class_of = {}
     for mode, (estimate, exact, decisions) in modes.items():
-        if set(decisions) != listed:
-            fail(f"mode {mode} timed {len(decisions)} buffers, the netlist has {len(listed)}")
-        if total is None:
-            total = len(decisions)
-        elif len(decisions) != total:
-            fail(f"mode {mode} has {len(decisions)} buffers against {total}")
         methods = collections.Counter()
-        by_class = collections.Counter()
-        by_stage = collections.Counter()
+        needed = collections.Counter()
+        by_class = collections.defaultdict(collections.Counter)
+        by_stage = collections.defaultdict(collections.Counter)
+        by_bar = collections.Counter()
         crossing = collections.Counter()
         setup_lost = collections.Counter()
         for row in estimate:
-            name = row["buffer"]
-            method, needed, slack, setup = decisions[name]
-            methods[(method, needed)] += 1
-            kind = path_class(row) if method != "no hold path" else "no hold path"
-            if needed:
+            name = row["cell"]
+            kind = row["kind"]
+            decision = decisions[name]
+            methods[(kind, decision.method, decision.needed)] += 1
+            path = path_class(row) if decision.method != "no hold path" else "no hold path"
+            if decision.needed:
+                needed[kind] += 1
                 needed_any[name] = True
-                class_of[name] = kind
-                by_class[kind] += 1
-                by_stage[stages.get(name, "?")] += 1
-                if kind == "clock-leaf crossing":
+                class_of[name] = path
+                by_class[kind][path] += 1
+                by_stage[kind][cells[name]["stage"]] += 1
+                if decision.slack >= 0:
+                    by_bar[kind] += 1
+                if path == "clock-leaf crossing":
                     crossing["RAM input" if row["end_kind"] == "ram" else
                              "scan input" if row["endpoint"].endswith("/SI") else "data input"] += 1
             else:
-                class_of.setdefault(name, kind)
-                if setup < 0:
-                    setup_lost[method] += 1
+                class_of.setdefault(name, path)
+                if decision.setup < 0:
+                    setup_lost[decision.method] += 1
 
-        # Estimate against exact re-time, on every buffer that had both.
-        errors = []
-        for row in estimate:
-            if row["buffer"] in exact and number(row["estimate_ps"]) != math.inf:
-                errors.append(number(exact[row["buffer"]]["hold_slack_ps"]) - number(row["estimate_ps"]))
-        sampled = [row for row in estimate if row["buffer"] in exact and number(row["estimate_ps"]) >= args.margin_ps]
-        disagree = sum((number(row["estimate_ps"]) < 0) != (number(exact[row["buffer"]]["hold_slack_ps"]) < 0)
-                       for row in sampled)
+        lines += share_table(f"mode {mode}", needed, totals)
+        for (kind, method, is_needed), count in sorted(methods.items()):
+            lines.append(f"  {kind}s decided by {method:13} {'needed' if is_needed else 'not needed':11} {count:6d}")
 
-        needed = sum(by_class.values())
-        lines.append(f"mode {mode}: {total} buffers, {needed} needed, {total - needed} not needed")
-        for (method, is_needed), count in sorted(methods.items()):
-            lines.append(f"  decided by {method:13} {'needed' if is_needed else 'not needed':11} {count:6d}")
-        if errors:
-            lines.append(f"  exact minus estimate over {len(errors)} buffers: min {min(errors):+.2f} ps, "
-                         f"median {sorted(errors)[len(errors) // 2]:+.2f} ps, max {max(errors):+.2f} ps")
-        lines.append(f"  sampled beyond the margin: {len(sampled)}, estimate and exact disagree on {disagree}")
+        # Estimate against exact re-time, on every cell that had both.
+        for kind in KINDS:
+            errors = []
+            sampled = 0
+            disagree = 0
+            for row in estimate:
+                name = row["cell"]
+                value = number(row["estimate_ps"])
+                if row["kind"] != kind or name not in exact or value == math.inf:
+                    continue
+                if number(exact[name]["path_slack_ps"]) != math.inf:
+                    errors.append(number(exact[name]["path_slack_ps"]) - value)
+                if value >= number(row["bar_ps"]) + args.margin_ps:
+                    sampled += 1
+                    disagree += (value < number(row["bar_ps"])) != decisions[name].needed
+            if errors:
+                median = sorted(errors)[len(errors) // 2]
+                lines.append(f"  {kind}s, exact minus estimate behind the cell over {len(errors)}: "
+                             f"min {min(errors):+.2f} ps, median {median:+.2f} ps, max {max(errors):+.2f} ps")
+            lines.append(f"  {kind}s timed exactly beyond the margin: {sampled}, "
+                         f"estimate and exact disagree on {disagree}")
         lines.append("  not needed, but setup below zero without them: " + ", ".join(
             f"{setup_lost[method]} by {method}" for method in ("exact", "estimate")))
-        lines.append("  needed by class: " + ", ".join(f"{kind} {by_class[kind]}" for kind in CLASSES))
-        lines.append("  crossings by endpoint: " + ", ".join(f"{kind} {count}" for kind, count in sorted(crossing.items())))
-        lines.append("  needed by stage: " + ", ".join(f"{label} {by_stage[label]}" for _, label in STAGES)
-                     + (f", unknown {by_stage['?']}" if by_stage["?"] else ""))
+        for kind in KINDS:
+            lines.append(f"  {kind}s needed by class: " + ", ".join(
+                f"{path} {by_class[kind][path]}" for path in CLASSES))
+            lines.append(f"  {kind}s needed by stage: " + ", ".join(
+                f"{label} {by_stage[kind][label]}" for label in list(STAGES.values()) + ["revision"]
+                if by_stage[kind][label] or label != "revision"))
+        lines.append("  crossings by endpoint: " + ", ".join(
+            f"{kind} {count}" for kind, count in sorted(crossing.items())))
+        lines.append("  needed by the ingress bar alone (slack of zero or more): " + ", ".join(
+            f"{kind}s {by_bar[kind]}" for kind in KINDS))
 
-    by_class = collections.Counter(class_of[name] for name in needed_any if needed_any[name])
-    by_stage = collections.Counter(stages.get(name, "?") for name in needed_any if needed_any[name])
-    every_stage = collections.Counter(stages.get(name, "?") for name in class_of)
-    needed = sum(by_class.values())
-    lines.append(f"either mode: {needed} needed, {total - needed} not needed")
-    lines.append("  needed by class: " + ", ".join(f"{kind} {by_class[kind]}" for kind in CLASSES))
-    lines.append("  needed by stage: " + ", ".join(
-        f"{label} {by_stage[label]} of {every_stage[label]}" for _, label in STAGES))
+    needed = collections.Counter(cells[name]["kind"] for name in needed_any if needed_any[name])
+    lines += share_table("either mode", needed, totals)
+    for kind in KINDS:
+        by_class = collections.Counter(class_of[name] for name in needed_any
+                                       if needed_any[name] and cells[name]["kind"] == kind)
+        by_stage = collections.Counter(cells[name]["stage"] for name in needed_any
+                                       if needed_any[name] and cells[name]["kind"] == kind)
+        every_stage = collections.Counter(row["stage"] for row in cells.values() if row["kind"] == kind)
+        lines.append(f"  {kind}s needed by class: " + ", ".join(f"{path} {by_class[path]}" for path in CLASSES))
+        lines.append(f"  {kind}s needed by stage: " + ", ".join(
+            f"{label} {by_stage[label]} of {every_stage[label]}" for label in list(STAGES.values()) + ["revision"]
+            if every_stage[label] or label != "revision"))
+    origins = collections.Counter(row["origin"] == "none" for row in cells.values() if row["kind"] == "delay cell")
+    lines.append(f"  delay cells judged against their earlier buffer {origins[False]}, "
+                 f"against the plain buffer of their threshold {origins[True]}")
+
+    unneeded = sum(totals.values()) - sum(needed.values())
+    percent = 100.0 * unneeded / sum(totals.values())
+    met = percent <= args.max_unneeded_pct
+    lines.append(f"target, at most {args.max_unneeded_pct:g}% of the hold buffers and delay cells not needed: "
+                 f"{unneeded} of {sum(totals.values())} ({percent:.1f}%) not needed, {'PASS' if met else 'FAIL'}")
+
     text = "\n".join(lines)
     print(text)
     if args.summary:
@@ -407,44 +536,73 @@ def census(args):
             handle.write(text + "\n")
     if args.table:
         with open(args.table, "w") as handle:
-            handle.write("buffer\tstage\tclass\tneeded\t" + "\t".join(
-                f"{mode}_method\t{mode}_slack_ps\t{mode}_setup_ps" for mode in modes) + "\n")
-            for name in class_of:
-                cells = [name, stages.get(name, "?"), class_of[name], "1" if needed_any[name] else "0"]
-                for mode, (_, _, decisions) in modes.items():
-                    method, _, slack, setup = decisions[name]
-                    cells += [method, f"{slack:.3f}", f"{setup:.3f}"]
-                handle.write("\t".join(cells) + "\n")
-    if args.expect_needed:
-        missing = [name for name in args.expect_needed if not needed_any[name]]
-        if missing:
-            fail(f"expected as needed but counted as not needed: {' '.join(missing)}")
-        print(f"hold_removal: every expected buffer is counted as needed ({' '.join(args.expect_needed)})")
+            handle.write("cell\tkind\tchange\tstage\tclass\tneeded\t" + "\t".join(
+                f"{mode}_method\t{mode}_slack_ps\t{mode}_bar_ps\t{mode}_setup_ps" for mode in modes) + "\n")
+            for name, row in cells.items():
+                fields = [name, row["kind"], row["change"], row["stage"], class_of[name],
+                          "1" if needed_any[name] else "0"]
+                for _, _, decisions in modes.values():
+                    decision = decisions[name]
+                    fields += [decision.method, f"{decision.slack:.3f}", f"{decision.bar:g}", f"{decision.setup:.3f}"]
+                handle.write("\t".join(fields) + "\n")
+
+    problems = []
+    for name in args.expect_needed + args.expect_bar:
+        if name not in cells:
+            problems.append(f"{name} is neither a hold buffer nor a delay cell of the netlist")
+        elif not needed_any[name]:
+            problems.append(f"{name} is expected as needed but counted as not needed")
+    for name in args.expect_bar:
+        below = [mode for mode, (_, _, decisions) in modes.items()
+                 if name in decisions and decisions[name].needed and decisions[name].slack < 0]
+        if below:
+            problems.append(f"{name} falls below zero in {' '.join(below)}, so it no longer tests the ingress bar")
+    for problem in problems:
+        print(f"hold_removal: {problem}", file=sys.stderr)
+    if (args.expect_needed or args.expect_bar) and not problems:
+        print(f"hold_removal: every expected cell is counted as needed "
+              f"({' '.join(args.expect_needed + args.expect_bar)})")
+    if problems or not met:
+        sys.exit(1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
-    step = commands.add_parser("prepare", help="choose the buffers for the exact re-time and cut their parasitics")
+    step = commands.add_parser("cells", help="list the hold buffers and delay cells with the change of each")
+    step.add_argument("--netlist", required=True)
+    step.add_argument("--stages", nargs="+", required=True, metavar="STAGE=NETLIST",
+                      help="the stage netlists in flow order, to tell which stage added or sized each cell")
+    step.add_argument("--plain-buffer", required=True, help="drive of the buffer for a cell with no earlier one")
+    step.add_argument("--dont-use", nargs="+", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=cells)
+
+    step = commands.add_parser("prepare",
+                               help="choose the cells for the exact re-time and cut the parasitics of the buffers")
     step.add_argument("--estimate", required=True)
     step.add_argument("--spef", required=True)
     step.add_argument("--margin-ps", type=float, required=True)
-    step.add_argument("--sample", type=int, default=0, help="buffers beyond the margin re-timed as a check")
+    step.add_argument("--sample", type=int, default=0,
+                      help="cells of each kind beyond the margin re-timed as a check")
     step.add_argument("--seed", type=int, default=1)
+    step.add_argument("--every-delay-cell", action="store_true",
+                      help="time every delay cell with a hold path exactly, whatever its estimate")
     step.add_argument("--pieces", required=True)
     step.add_argument("--out", required=True)
     step.set_defaults(run=prepare)
 
-    step = commands.add_parser("census", help="count the buffers that are still needed")
+    step = commands.add_parser("census", help="count the cells that are still needed")
     step.add_argument("--mode", action="append", required=True, metavar="MODE=ESTIMATE,EXACT")
-    step.add_argument("--netlist", required=True, help="the revision's netlist, whose hold buffers must all be timed")
-    step.add_argument("--stages", nargs=3, required=True, metavar=("CTS", "GROUTED", "ROUTED"),
-                      help="the base's stage netlists, to tell which stage added each buffer")
+    step.add_argument("--cells", required=True, help="the cell list, whose cells must all be timed")
     step.add_argument("--margin-ps", type=float, required=True)
+    step.add_argument("--max-unneeded-pct", type=float, required=True)
     step.add_argument("--summary")
     step.add_argument("--table")
     step.add_argument("--expect-needed", nargs="*", default=[])
+    step.add_argument("--expect-bar", nargs="*", default=[],
+                      help="cells that must be needed with a slack of zero or more, by the ingress bar alone")
     step.set_defaults(run=census)
 
     step = commands.add_parser("bypass", help="write a copy of the design with one buffer taken out")

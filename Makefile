@@ -177,6 +177,11 @@ export POST_READ_TCL := $(CURDIR)/tools/hooks/post_read_b0.tcl
 POST_READ_SOURCES := flow/ingress_hold.tcl
 POST_READ_SETTINGS := $(INGRESS_HOLD_MARGIN)
 
+# HOLD CENSUS
+# B0's census times its own layout on its own sign-off parasitics.
+REMOVAL_REVISION := b0
+REMOVAL_SPEF := build/signoff/$(DESIGN_NAME)_b0/parasitics
+
 # GLOBAL ROUTE
 # On the base, the repair at global route with a hold margin of zero padded ends that
 # already met hold, and the census of the routed base found none of those buffers

@@ -285,3 +285,101 @@ its figure.
        never; mutants under seeds 1 to 7: every draw passed, and nine new
        checks catch 16 of the 31 survivors, the other 15 showing no
        difference at the ports
+
+Revision B0 review
+------------------
+
+The plan for revision B0 was read for faults in ordinary operation, at the limits
+and mode changes, and against the budgets, before its first layout. That gave B1 to
+B5. Building B0 gave B6 to B8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Built in its own folder with clk at 892.9 ps, B0 would synthesize again,
+       since the synthesis script reads the functional constraints and the
+       stage's settings hold the period. Its netlist would differ from the
+       base's, and B0's settings would change the base's scripts.
+     - high
+     - B0 reads the base's netlist and has no synthesis rule of its own
+       (``REVISION=b0``). Its settings stand in their own block and its
+       stages where it differs in scripts of their own (``cts_b0.tcl``,
+       ``restitch_b0.tcl``, ``spares.tcl``).
+     - The base's stage sums are unchanged by the B0 settings; B0's sign-off
+       reads ``build/flow/synth/daisy_lfe.v`` as its netlist (r17). A clean
+       rebuild of the base was not run this time.
+   * - B2
+     - A spare flop on no chain fails the scan rules of the floorplan check and
+       the scan shift, and a dont-touch flop stops the tree builder.
+     - high
+     - Spare flops are named ``spare_*``, which the scan checks pass by name
+       with the reason beside the setting, and get no dont-touch. Only the
+       spare gates and ties are kept from repair.
+     - ``make check-floorplan`` and ``make scan-shift`` pass on B0;
+       ``make check-floorplan-spares-planted`` fails the check on a spare flop
+       renamed (r17)
+   * - B3
+     - The chip reuses the base's constraints and clock balance point for B0,
+       but the hand-off constraints count port delays from the mean arrival at
+       the block's registers, which B0's shorter tree moves, while the ingress
+       hold has only a few ps. B0's own grid could also move the supply pins.
+     - medium
+     - The integration notes give B0's own constraints and arrival table under
+       what differs. The hand-off check holds B0's abstract to the base's pin
+       by pin, supply pins included.
+     - ``make REVISION=b0 check-handoff`` (r17)
+   * - B4
+     - A B0 item that misses after three attempts would stand listed, so a
+       release run with the release bars could never pass on all three
+       configurations, and the base and the ECO revision could not be
+       released again.
+     - medium
+     - Release 2.0 needs the release bars on the base and the ECO revision.
+       B0 joins if it passes, and otherwise its misses stay listed and the
+       README says that B0 is not signed off.
+     - the release run's record gives each configuration's verdict
+   * - B5
+     - The census counts an ingress bit that reads +3 ps without its delay cell
+       as unneeded, although the ingress inputs need more than +7.4 ps. A
+       delay cell that repair sized from a port's buffer cannot be judged by
+       removing it, since every switching port keeps a buffer.
+     - medium
+     - The census judges each cell against its endpoint's own bar (7.4 ps at
+       the ingress inputs, 0 elsewhere), and a sized delay cell by putting the
+       plain buffer back.
+     - ``make REVISION=b0 hold-removal`` (r17), and ``make hold-removal-planted``
+       on the base's layout, which fails on a buffer whose partner is gone and on an
+       ingress delay cell left between 0 and the bar
+   * - B6
+     - Copies of the clock gates near their registers would shorten the gated
+       branches, which set B0's insertion delay, but the equivalence job gives
+       no answer on a netlist with copied gates.
+     - medium
+     - No copies. Gates go to the centroids of their registers in SLVT, and
+       the tree is built from a hub at the middle of the die.
+     - r16 (trial B and the equivalence job on its netlist)
+   * - B7
+     - The first B0 tree stage stopped: a scan chain could not be traced past a
+       flop whose output repair had buffered with a clock inverter cell
+       (CKINVDCx20), which the chain tracing did not take for an inverter.
+     - low
+     - B0's chain order and ``check_scan_order.py`` trace through clock
+       inverter cells too. The base's scripts are unchanged.
+     - B0's tree stage, which stops on a chain it cannot trace
+   * - B8
+     - The ingress registers along the west edge are clocked about 12 ps before
+       the reference register at the slow corner and 17 ps after it at the fast
+       corner, so their hold cells cost their setup, and repairing hold with a
+       margin at global route, before the routed rounds, left the tightest
+       ingress paths without setup.
+     - medium
+     - The ingress hold margin is applied by the tree's repair and the routed
+       rounds only. What remains of the window is listed with B0's targets.
+     - r16, r17

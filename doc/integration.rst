@@ -11,27 +11,35 @@ the chip must provide and may assume.
 Revisions
 ---------
 
-Two revisions are delivered. They share the RTL, the ports, the pin positions, the
-RAM places, the power grid, the clock tree and every wire, so the chip sees one
-abstract for both.
+Three revisions are delivered. The base and the ECO revision share the RTL, the
+ports, the pin positions, the RAM places, the power grid, the clock tree and every
+wire, so the chip sees one abstract for both. Revision B0 lays the base's
+synthesized netlist out again at the ECO revision's clock, in the same outline and
+with the same pins, and is described below (Revision B0).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 19 21 30 30
 
    * - item
      - base
      - ECO revision
+     - B0
    * - core clock ``clk``
      - 925.9 ps (1.08 GHz)
+     - 892.9 ps (1.12 GHz)
      - 892.9 ps (1.12 GHz)
    * - sign-off configuration
      - ``signoff/daisy_lfe.toml``
      - ``signoff/daisy_lfe_eco.toml``
+     - ``signoff/daisy_lfe_b0.toml``
    * - layout
      - the routed base
      - the base with 86 cells moved to a faster threshold in place, in round 1
+     - the base's netlist placed and routed again, with a clock tree, repair and
+       spare cells of its own
    * - port budgets
+     - the same percentages of each revision's own period
      - the same percentages of each revision's own period
      - the same percentages of each revision's own period
 
@@ -56,6 +64,239 @@ revisions, byte for byte. What changed for the chip:
   bounds became tighter.
 - The hand-off SDC, the abstract, the netlist, the SPEF and the port timing are
   unchanged.
+
+Revision B0
+-----------
+
+B0 takes the base's synthesized netlist unchanged and lays it out again at 892.9
+ps (1.12 GHz), from the base's floorplan, pin placement and outline. Its clock tree,
+placement, timing repair and spare cells are its own. ``make b0`` builds it in
+``build/b0`` (``REVISION=b0``), its sign-off configuration is
+``signoff/daisy_lfe_b0.toml``, and ``make REVISION=b0 handoff`` writes its views to
+``build/b0/handoff``. Run r17 is its build and sign-off record, and the
+specification (Revision B0) gives its design.
+
+The sections from Clocks to Hand-off hold for B0 as they do for the ECO revision,
+except where this section says otherwise.
+
+Same for the chip
+~~~~~~~~~~~~~~~~~
+
+The chip places and routes B0 as it does the base. These are the same as in the
+base:
+
+- the outline, 207.144 x 310.770 um,
+- every signal pin and its place,
+- the M9 supply pins,
+- the RAM places,
+- the RTL and the synthesized netlist, and with them the ports, the registers and
+  their behaviour,
+- the 16 scan chains, on the same ports and in the same domains (chains 0 to 14
+  on ``clk`` and chain 15 on ``hclk``),
+- the port budgets as percentages of the period, which at 892.9 ps are the ECO
+  revision's figures in ps (Port timing).
+
+``make REVISION=b0 check-handoff`` compares B0's abstract with the base's pin by
+pin, supply pins included.
+
+What differs
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - item
+     - base and ECO revision
+     - B0
+   * - clock tree
+     - built by the tree builder from the ``clk`` pin
+     - a trunk from the ``clk`` pin to a hub at the middle of the die, with the
+       clock gates at the centroids of their registers
+   * - latest ``clk`` register, slow corner
+     - 386.3 ps in the base (mean 361.0 ps)
+     - 327.1 ps (mean 305.6 ps)
+   * - hand-off SDC
+     - port delays from the mean clock arrival at the registers of the base's tree
+     - port delays from the mean clock arrival at B0's registers
+   * - reference register arrivals
+     - Port timing
+     - Clock below
+   * - scan chain order
+     - stitched by placement, 2,341 clock-leaf changes
+     - re-formed along the clock leaves, 986 clock-leaf changes
+   * - spare cells
+     - none
+     - 1,056 cells in 88 groups (Spare cells below)
+   * - views
+     - ``build/flow/handoff`` and ``build/eco/handoff``
+     - B0's GDS, netlist, SPEF, Liberty and SDC in ``build/b0/handoff``
+   * - power
+     - Power
+     - B0's figures below
+
+The clock-leaf changes are counted by ``scripts/check_scan_order.py`` as pairs of
+consecutive flops in a chain whose clock nets differ. The chain order and lengths
+come with B0's netlist.
+
+B0's hand-off SDC differs from the ECO revision's although the period and the
+budgets are the same, because B0's shorter tree moves the mean clock arrival at its
+registers. The chip must take B0's SDC and balance its launching and capturing
+registers to B0's mean insertion delay, not to the base's.
+
+The ingress registers are repaired to 8 ps of hold above the others.
+
+The figures below come from B0's sign-off and hand-off (run r17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - B0
+   * - static IR drop used of the block's 3%, in % and mV
+     - 1.37% (9.6 mV)
+   * - workload power at the typical corner, and the RAMs' share
+     - 235.1 mW, 172.8 mW of it in the RAMs (estimate)
+   * - views against flat timing, largest setup and hold difference at each
+       corner (``make REVISION=b0 check-handoff``)
+     - slow -1.8 / +1.5 ps, typical -2.2 / +2.0 ps, fast -2.2 / +1.9 ps
+   * - tightest ingress input in flat timing with the hand-off SDC, setup at the
+       slow corner and hold at the fast corner
+     - setup +8.0 ps, hold +8.5 ps
+
+Clock
+~~~~~
+
+B0's ``clk`` tree runs as a trunk from the ``clk`` pin to a hub at the middle of
+the die, and the tree builder works below the hub. The clock gates are placed at
+the centroids of their registers. At the slow corner the tree reaches its latest
+register at 327.1 ps, with a mean arrival of 305.6 ps over its registers, against
+386.3 and 361.0 ps in the base. At the fast corner the latest arrival is 223.7 ps
+and the mean 203.0 ps. The tree builder works to a skew limit of 40 ps,
+and the arrivals at the ``clk`` registers spread over 47.4 ps at the slow
+corner and 40.6 ps at the fast corner.
+
+Sign-off measures B0's port budgets from B0's reference registers, chosen and used
+as Port timing describes. Their arrivals on sign-off's parasitics, in ps, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - corner
+     - B0, early / late
+   * - clk
+     - slow
+     - 287.01 / 332.83
+   * - clk
+     - typical
+     - 224.71 / 261.00
+   * - clk
+     - fast
+     - 193.34 / 222.22
+   * - hclk
+     - slow
+     - 125.50 / 147.08
+   * - hclk
+     - typical
+     - 95.34 / 110.40
+   * - hclk
+     - fast
+     - 78.95 / 91.60
+
+Spare cells
+~~~~~~~~~~~
+
+B0 carries groups of spare cells, so that a later stepping can change the logic in
+metal alone. There are 88 groups of 12 cells, 1,056 cells in all (1.08% of the
+instances), and every register lies within 18.7 um of a group. Each group holds
+the following RVT cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 28 10 30
+
+   * - function
+     - name
+     - master
+     - per group
+     - inputs
+   * - inverter
+     - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - low tie
+   * - 2-input NAND
+     - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - high tie
+   * - 2-input NOR
+     - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - low tie
+   * - AND-OR-invert (2-1)
+     - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - low tie
+   * - AND-OR (2-2)
+     - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - low tie
+   * - flop, rising edge
+     - ``dffhqn``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - ``D`` on the low tie, ``CLK`` on the ``clk`` tree
+   * - tie low
+     - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - none
+   * - tie high
+     - ``tiehi``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - none
+
+A spare is named ``spare_g<group>_<function>_<index>`` with the name of its function
+from the table (for example ``spare_g12_nand2_0``), and the tie nets of a group are
+``spare_g<group>_low`` and ``spare_g<group>_high``. ``make REVISION=b0
+spares-list`` writes the hand-off list ``build/b0/handoff/daisy_lfe_spares.tsv``,
+which gives the instance, master, function, group, x and y in um, and orientation
+of each spare.
+
+Each group has its own two tie cells. The NAND inputs rest on the high tie and all
+other inputs on the low tie, so a NAND or NOR gate becomes an inverter when one of
+its inputs is cut from its tie. The kit has no mux cell, and the AO22 with one of
+the group's inverters on its select serves as one. The outputs are left open. The
+gates and tie cells are dont-touch, so that repair and fill leave them in place.
+The flops are on the ``clk`` tree like any other register, and they are left out
+of the scan chains by name.
+
+A metal-only change is made as follows:
+
+1. Choose a group near the logic to be changed, from the hand-off list.
+2. Cut each chosen input off its tie, and leave the unused inputs on their ties.
+3. Route the new nets on M2 to M7, with the vias V1 to V6. The base layers (the
+   cells' layers and the rows), M8 and M9 must not change.
+4. Run the equivalence job against the changed RTL, and sign off again.
+
+A spare flop needs only its ``D`` and ``QN`` wired, because it already has its
+clock. A flop that is put to use stays off the scan chains and keeps its spare
+name, since the scan checks pass it by that name.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B0 is new, with its views and the list of its spare cells in
+``build/b0/handoff``. The base and the ECO revision are unchanged from release
+1.1.
 
 Clocks
 ------

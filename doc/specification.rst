@@ -876,6 +876,100 @@ faster. Cells on a fast-corner hold path with less than 10 ps of slack are left
 alone. A threshold swap keeps the footprint and the place of its cell, so no
 wire changes.
 
+Revision B0
+-----------
+
+B0 is a full-layer revision of the block at the final clock of 892.9 ps. It lays
+out the base's synthesized netlist again, unchanged, from the same floorplan, pin
+placement and outline, so the chip places and routes to it as to the base. The
+floorplan script puts its RAMs where the base has them. Its grid below M9, its
+clock tree, placement and repair are its own, and it carries spare cells. Every limit of the specification binds it as it binds
+the ECO revision, with clk at 892.9 ps and the setup uncertainty at 27.8 ps.
+
+B0 does not synthesize again, because synthesis at 892.9 ps would give another
+netlist. Its build folder is ``build/b0`` (``make b0``), its sign-off
+configuration ``signoff/daisy_lfe_b0.toml``, and the base's stages, scripts and
+settings are left as they are, so that the base still rebuilds to the same routed
+DEF.
+
+Where the base's clock went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk pin stands on the south edge at x = 59.8 um, and the farthest registers
+are about 460 um of wire away. The base's tree (tree builder alone, from the pin)
+reaches its latest sink at 386 ps at the slow corner:
+
+- 32 ps for the port's driver into the root buffer's large input pin.
+- About 120 ps to reach the middle of the die, through buffers up to 155 um apart
+  of the smallest size (BUFx4f), each 38 to 62 ps.
+- Nine to eleven levels in all. The builder's tree from the middle halves at each
+  level and wanders: one path to a RAM clock pin went up to y = 153 um and back
+  down through five levels to y = 99 um.
+- The clock gates. 152 gates clock 11,536 registers, and most gates' registers
+  are spread over the die (a request slot's 192 registers over up to 200 x 265
+  um), so each gate has a deep tree of its own behind it, and the builder delays
+  the rest of the clock to match. Gates of RVT cells added 40 ps each.
+
+Copies of a gate near its registers would shorten those trees, but the
+equivalence job cannot prove a netlist with copied gates equal to the RTL (it
+ends with no answer), so B0 keeps one gate for each enable.
+
+B0's tree
+~~~~~~~~~
+
+- A root (BUFx12f) at the clk pin, one trunk stage (BUFx24) up the logic channel
+  between the pin and the middle, and a hub (BUFx24) at the middle of the mid
+  channel. The trunk's nets have twice the width and spacing on M5 to M7.
+- Every clock gate at the centroid of its registers, in SLVT. The builder may
+  size gates but not take them back to RVT or LVT.
+- The builder works below the hub, with BUFx12f to BUFx24 in SLVT, leaf
+  clusters of up to 64 sinks within 40 um, and a skew limit of 40 ps. With
+  15 ps it held 41 ps of the tree back as a reserve and delayed every sink by
+  it. 40 ps stays within the port registers' 5% of the period about the mean
+  and within the clock check's 60 ps.
+- The tree's inner nets route on M5 to M7 and its leaf nets as signals do.
+- No register is built early. A lead of 25 ps for the registers on input ports
+  other than the ingress keys made the whole tree 8 ps later, so hold at the
+  input ports is repaired with delay cells, bit by bit.
+
+``make check-clocks`` holds B0 to an insertion of 330 ps at the latest register
+or RAM clock pin, with the same skew and RAM lead aims as the base.
+
+Hold repair and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Repairs and reports time the inputs of a gate one by one, as sign-off does.
+- Repairs aim at 25 ps of setup, since the ingress inputs are the tightest
+  paths and their hold cells cost setup.
+- The ingress registers are repaired to 8 ps of hold above the others: the 7.4
+  ps that the hand-off asks of them, and the 0.3 ps between the router's timer
+  and sign-off's, rounded up. The margin is applied by the tree's repair and the
+  routed rounds, not at global route, whose single setup pass comes before hold.
+- The repair at global route uses a hold margin of -0.1 ps, so it leaves ends
+  that already meet hold alone.
+
+Scan chains
+~~~~~~~~~~~
+
+B0 keeps the base's 16 chains, ports and domains. Once the tree stands, the
+scan flops of each domain are ordered together: the clock leaves run in a
+serpentine of upright lanes, two for each chain, each lane starting and ending
+near the south edge where the scan ports are, the flops of a leaf follow a short
+path, and the domain's sequence is cut into its chains in order.
+
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are placed after global placement on a lattice of
+28.3 um, so that every register has a group within 20 um. A group holds two
+inverters, two NAND2, two NOR2, an AOI21, an AO22, two flops and a low and a
+high tie cell. The kit has no mux cell, so the AO22 with one of the group's
+inverters on its select serves as one. Every spare instance is named
+``spare_g<group>_<function>_<index>``. The gates and ties are kept from repair
+and fill, and every input is on a tie. The flops are on the clock tree and
+have their D input on the low tie, and they are left out of the scan chains
+by name.
+
 Biased workload
 ---------------
 

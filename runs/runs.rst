@@ -279,6 +279,26 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 40,469
      - r15-release-1.1.rst
+   * - r16
+     - 3e8ff31
+     - revision B0 at 892.9 ps, clock tree trials from B0's placement, some routed (flow figures)
+     - +6.1 to +25.4 (flow, routed trials)
+     - 0 (flow, routed trials)
+     - +0.1 to +4.7 (flow)
+     - 0 edges
+     - 0
+     - not kept
+     - r16-b0-clock-tree.rst
+   * - r17
+     - 3e8ff31
+     - revision B0 routed (``make b0``) and signed off: every check but record passed, the record run passed, then SIGNOFF PASS with the release bars, 30 checks
+     - +8.0 (sign-off, 892.9 ps)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0 edges
+     - 0
+     - 14,923 (cells, sign-off)
+     - r17-b0.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

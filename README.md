@@ -27,6 +27,41 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
+**Revision B0** (run r17, commit 4e57331) is the base's netlist laid out again at
+892.9 ps with a clock tree of its own, the hold repair and timer of release 1.1 and
+spare cells, for a full-layer stepping. It gives SIGNOFF PASS with the release bars on 30 checks, [frozen] included, and passes every project check of its own but the census. It misses three of its own targets
+(setup +8.0 of +11.2 ps, power 235.1 of 233.9 mW, and a census that finds 77.2% of its
+hold buffers and delay cells unneeded against a fifth), and the ingress row below.
+**Release 2.0 is not marked**: no clean-checkout `make signoff` of a released commit
+has been run with B0 in it, so release 1.1 stays the last release.
+
+| revision | clock | sign-off | layout | figures |
+|---|---|---|---|---|
+| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r15) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
+| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r15) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
+| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, 30 checks (r17) | laid out again: own tree, placement, repair, 1,056 spare cells | setup +8.0 ps, hold +8.1 ps, 94,100 cells, 235.1 mW |
+
+| B0 target | B0 must reach | B0 (r17) | released figure |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS with the release bars, [frozen] included | SIGNOFF PASS with the release bars, 30 checks | base and ECO revision pass |
+| setup WNS at SS, 892.9 ps | at least +11.2 ps | +8.0 ps, **missed** (ingress window, r17) | +11.2 ps |
+| hold WNS at FF, both modes | at least 0 | +8.1 ps | +7.2 ps |
+| ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +8.0 ps, **missed**; hold +8.5 ps | +19.8 and +7.4 ps |
+| clock insertion at SS, latest register or RAM clock pin | at most 330 ps, `make check-clocks` | 327.1 ps (mean 305.6) | latest 386.3 ps (mean 361.0) |
+| hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 77.2%, **missed** (r17) | 85.4% on the base by the same census |
+| routed instances, spares included | fewer than 97,122 | 94,100 | 97,122 |
+| power on the workload at TT | below 233.9 mW | 235.1 mW, **missed** (clock tree +1.0 mW) | 233.9 mW |
+| SLVT share | at most 35% | 9.4% | 9.3% |
+| static IR drop | at most 3% per rail | 1.37% | 1.34% |
+| port register skew | 5% of the period about the mean (44.6 ps) | 18.5 ps | 26.3 ps |
+
+B0's clock tree has a trunk from the clk pin to a hub at the middle of the die, its
+clock gates at the centroids of their registers in SLVT, and the tree builder below the
+hub with a skew limit of 40 ps (doc/specification.rst, Revision B0; trials in r16). Its
+scan chains are re-formed along the clock leaves (986 leaf changes against the base's
+2,341), and its 88 groups of spare cells put every register within 18.7 um of one
+(doc/integration.rst, Revision B0).
+
 **Release 1.1.** Its figures come from commit 61c5902 (run r15): a
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
 base to GDS, applied the ECO round, ran the sign-off command with the release bars on
@@ -69,7 +104,7 @@ listed in doc/integration.rst (Changes from release 1.0 to 1.1):
 | 1.0 | c45daf2 | r13 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -16.3 to +2.2 ps, under a bound widened to 3 ps above and 20 below |
 | 1.1 | 61c5902 | r15 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps, bound 5 ps either way |
 
-What is closed: both revisions at their own clocks with every target of the
+What is closed for the base and the ECO revision: both at their own clocks with every target of the
 specification held (table below), the ECO round within its caps, the hand-off views of
 both revisions within 5 ps of flat timing, and the integration notes
 (doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
@@ -130,6 +165,24 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
 
 ## Known weaknesses
 
+- B0's setup at SS is +8.0 ps against its aim of +11.2 ps, and its ingress inputs
+  keep less setup than the ECO revision's. The ingress registers along the west edge
+  are clocked about 12 ps before the reference register at the slow corner and 17 ps
+  after it at the fast corner, so the delay cells that pay their hold cost their setup.
+  Three settings of the repair were routed (r17); a dedicated branch of the tree for the
+  ingress registers was not tried.
+- B0's census finds 4,370 of its 5,664 hold buffers and delay cells unneeded (77.2%,
+  aim at most a fifth): 1,738 delay cells that repair took as buffers at placement, hold
+  buffers from the repairs on estimated wires before routing, and the coarse step of a
+  delay cell at the ingress bits (r17). Only the -0.1 ps margin at global route was
+  tried.
+- B0 draws 235.1 mW on the workload at TT, 1.2 mW over the ECO revision: its clock tree
+  of SLVT buffers of x12 and larger takes 1.0 mW more, and the 176 spare flops on the
+  tree 0.23 mW (r17).
+- B0's clock insertion (327.1 ps, aim 330) moved by up to 13 ps between placements that
+  differed only in a setting that placement does not time (r16), so a change anywhere
+  before the tree can take it over its aim.
+
 - Mutant 9 survives: the acknowledge toggles cleared at the same clk edge as the end of
   the clk side's reset view instead of eight edges earlier. Without metastability, and
   with one cycle of late resolution, the hclk side sees no difference at any port; only a
@@ -148,14 +201,13 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   OCV derate on the whole clock insertion delay and their hold is bought with setup by
   delay cells. At 892.9 ps the ECO cannot widen that window, and the base was built with
   the 33 ps between the clocks in hand for that reason (r08).
-- The routed design needs 639 of its 6,512 hold buffers in the base and 650 in the ECO
-  revision (`make hold-removal`, r14), 610 and 621 of them on input ports and 29 on
-  clock-leaf crossings. The released layouts keep the rest, which cost area and leakage
-  but no timing. The router's last hold repair at global route added 3,974 of them at
-  ends that already met hold. A new build may set `GROUTE_HOLD_MARGIN=-0.1`, which a
-  global-route trial showed adds 115 buffers there in place of 4,089 with setup
-  unchanged. That trial was not routed. The 2,086 delay cells that repair sized from
-  other buffers are outside the census.
+- The routed base needs 639 of its 6,512 hold buffers against a bar of 0 (r14), and
+  1,195 of them, with 58 of its 2,086 delay cells, once the ingress endpoints are judged
+  against their own bar of 7.4 ps (`make hold-removal` as it now stands, on the same
+  layout). The released layouts keep the rest, which cost area and leakage but no
+  timing. The router's last hold repair at global route added 3,974 of them at ends that
+  already met hold. B0 sets `GROUTE_HOLD_MARGIN=-0.1`, and took 1,006 buffers there
+  (r17).
 - The Liberty views read up to 2.4 ps more hold slack than flat timing of the block, at
   `ahb_hwdata[20]`, which has 182.9 ps of hold slack at the slow corner and 81.3 ps at
   the fast one (r14). The views carry no derate on their delay arcs, so the chip must
@@ -165,9 +217,9 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   on some paths (r14). Its repairs were driven by that reading. A new build may time
   those inputs one by one (`TIMER_INPUTS=separate`), which agrees with sign-off within
   0.27 ps, but no full build has been made with it.
-- Sign-off's drc has checked 384 of the die's 672 windows of the base and 349 of the ECO
-  revision over eight and six draws (r14). Its draws favour some windows, so the other
-  288 of the base have never been run through the deck. Under seeds 1 to 7 the mutants
+- Sign-off's drc has checked 394 of the die's 672 windows of the base and 384 of the ECO
+  revision over nine and eight draws (r14, r17), and 135 of B0's. Its draws favour some
+  windows, so the other 278 of the base have never been run through the deck. Under seeds 1 to 7 the mutants
   left 15 survivors with no difference at the ports (a never-selected input, counter
   gates that add zero on extra edges, undefined read cycles and counter bits beyond 2^23
   events), listed in runs/r14-release-1.1-checks.rst.
@@ -219,6 +271,15 @@ make check-handoff    # the views read back, the SDC against sign-off's, the vie
 make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco)
 make hold-removal     # each hold buffer timed without it, on sign-off's parasitics
 make hold-removal-planted  # the census must count a buffer as needed once its partner is gone
+make b0               # revision B0 from the base's netlist to GDS in build/b0 (REVISION=b0)
+make signoff-b0       # B0's layout, its sign-off and every project check of B0
+make REVISION=b0 check-scan-order  # B0's chains traced port to port, with their leaf changes
+make REVISION=b0 spares-list       # the hand-off list of B0's spare cells
+make REVISION=b0 check-floorplan-spares-planted  # the scan rules must fail on a renamed spare flop
 ```
+
+The layout, check, census and hand-off targets take `REVISION=b0` for revision B0,
+whose settings stand in their own block of the Makefile. `make signoff` runs `make signoff-b0` after the base and the
+ECO revision.
 
 `.ci/run` is what CI runs on every landing.

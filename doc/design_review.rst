@@ -312,9 +312,10 @@ B5. Building B0 gave B6 to B8.
        (``REVISION=b0``). Its settings stand in their own block and its
        stages where it differs in scripts of their own (``cts_b0.tcl``,
        ``restitch_b0.tcl``, ``spares.tcl``).
-     - The base's stage sums are unchanged by the B0 settings; B0's sign-off
-       reads ``build/flow/synth/daisy_lfe.v`` as its netlist (r17). A clean
-       rebuild of the base was not run this time.
+     - CI from a clean clone of 45a659f rebuilt the base to the released routed
+       DEF byte for byte (90eeb13f...) and B0's spared placement to the one that
+       was signed off (3f0a3f7a...); B0's sign-off reads
+       ``build/flow/synth/daisy_lfe.v`` as its netlist (r17)
    * - B2
      - A spare flop on no chain fails the scan rules of the floorplan check and
        the scan shift, and a dont-touch flop stops the tree builder.

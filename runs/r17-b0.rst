@@ -210,8 +210,28 @@ So 394 of the die's 672 windows (58.6%) have been checked on each released revis
 The seeds 9 were stopped before the landing. Each run took 37 to 41 minutes on two cores. B0's drc ran on the
 default draw of 135 windows alone.
 
+CI
+--
+
+``.ci/run`` from a clean clone of 45a659f with no ``HOME`` passed all 15 steps in
+1,037 s (17.3 minutes, aim 30)::
+
+   --- flow through detailed routing and GDS: passed in 213 s
+   --- ECO round 1 at 892.9 ps: passed in 285 s
+   15 passed, 0 failed in 1037 s
+
+The clone's base came out as the released routed DEF byte for byte (SHA-256
+90eeb13ff48b82e7...), and its early sign-off step took B0 through placement and its
+spare cells to the same DEF as the signed-off B0 (3f0a3f7afb1ea0a5...) and passed
+``signoff run --early`` on it (4 passed). B0's tree, routing and sign-off are left to
+``make signoff-b0``.
+
 Not run
 -------
 
-- A clean rebuild of the base and of B0 from a clean checkout.
-- The release run of release 2.0.
+- B0's tree and routing from a clean checkout. The layout stages are deterministic
+  (r08), and CI reproduced B0 up to its spares, but the routed B0 was built in the
+  work tree only.
+- The release run of release 2.0 (a clean-checkout ``make signoff
+  SIGNOFF_ARGS=--release`` with B0 in it).
+- ``make timer-agreement`` on B0.

@@ -108,7 +108,8 @@ What is closed for the base and the ECO revision: both at their own clocks with 
 specification held (table below), the ECO round within its caps, the hand-off views of
 both revisions within 5 ps of flat timing, and the integration notes
 (doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
-target of the specification, and signoff/pending is empty.
+target of the specification. signoff/pending holds one row, B0's census
+(`b0_hold_removal`), which `make signoff-b0` fails on.
 
 The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
 touch simulation-only checks, and synthesis gives the same netlist byte for byte. The
@@ -154,6 +155,11 @@ footprint and place, so no wire changes.
 
 No round failed. The trial showed how far the same method reaches: it closed a 16.1
 ps miss at 870 ps on 53 endpoints.
+
+From a clean clone of 45a659f with no `HOME`, CI passed all 15 steps in 17.3 minutes
+(r17). It rebuilt the base to the released routed DEF byte for byte, and took B0
+through placement and spares, byte for byte B0's signed-off placement, and through
+early sign-off.
 
 CI builds the base from a clean clone, proves its netlist equal to the RTL, extracts
 it with the flow's own rules, runs ECO round 1 at 892.9 ps on that extraction, and

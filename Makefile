@@ -144,7 +144,7 @@ SPARE_SCAN_EXCLUDE := spare_*
 # CLOCK TREE
 # B0's own tree: a trunk from the pin to a hub at the middle of the die, and the builder
 # below it with large buffers and clusters. The derivation is in the specification
-# (Revision B0, Clock tree).
+# (Revision B0, B0's tree).
 CTS_FROM := spares
 CTS_SCRIPT := flow/cts_b0.tcl
 CTS_SCAN_SCRIPT := flow/restitch_b0.tcl

@@ -166,12 +166,9 @@ export MIN_CLK_ROUTING_LAYER := M5
 CTS_OWN_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_STAGES) $(CTS_TRUNK_LAYERS) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_BUFFER_DISTANCE)
 
-# HOLD REPAIR
-# The ingress registers are repaired to this much hold above the others: the hand-off's
-# bar of 7.4 ps and the 0.3 ps by which the router's timer and sign-off's differ,
-# rounded up. The repair at global route fixes setup once and then hold, so there the
-# margin would cost the ingress setup for good. It is left to the tree's repair and to
-# the routed rounds, which repair setup and hold together.
+# INGRESS HOLD
+# The ingress registers are repaired to this much hold above the others, the hand-off's
+# bar of 7.4 ps rounded up. The routed rounds add the timer margin below to it.
 export INGRESS_HOLD_MARGIN := 8
 export POST_READ_TCL := $(CURDIR)/tools/hooks/post_read_b0.tcl
 POST_READ_SOURCES := flow/ingress_hold.tcl
@@ -182,15 +179,22 @@ POST_READ_SETTINGS := $(INGRESS_HOLD_MARGIN)
 REMOVAL_REVISION := b0
 REMOVAL_SPEF := build/signoff/$(DESIGN_NAME)_b0/parasitics
 
-# GLOBAL ROUTE
-# On the base, the repair at global route with a hold margin of zero padded ends that
-# already met hold, and the census of the routed base found none of those buffers
-# needed. A margin just below zero leaves such ends alone.
-export GROUTE_HOLD_MARGIN := -0.1
+# HOLD REPAIR ON THE ROUTED LAYOUT
+# Hold is repaired once, by the routed rounds on extracted wires, since most buffers that
+# the earlier repairs put in on estimated wires were not needed once routed. At a margin
+# of zero the repair also pads ends that already meet hold, and a margin just below zero
+# leaves them alone. The routed rounds then read every clock with 3 ps more hold
+# uncertainty, because on the routed layout sign-off read up to 2.4 ps less hold than the
+# router's timer. The delay cells serve hold repair alone, or placement and setup repair
+# take them as small buffers.
+export HOLD_REPAIR_STAGES := routed
+export HOLD_MARGIN := -0.1
+HOLD_TIMER_MARGIN := 3
+export DELAY_CELLS_FOR_HOLD := 1
 endif
 
 ifeq ($(REVISION),b0)
-$(SUMS)/groute.sum $(RESULTS_DIR)/grouted.odb: private export INGRESS_HOLD_MARGIN := 0
+$(SUMS)/route.sum $(RESULTS_DIR)/routed.odb: private export HOLD_TIMER_MARGIN := $(HOLD_TIMER_MARGIN)
 endif
 
 # GDS
@@ -221,7 +225,7 @@ define input_sum
 endef
 
 STAGE_SETTINGS := $(DESIGN_NAME) $(PLATFORM_DIR) $(ASAP7_USE_VT) $(MACROS) $(CLK_PERIOD_PS) \
-  $(TOOL_VERSIONS) $(DONT_USE_CELLS) $(HOLD_CELLS) $(PHYSICAL_CELLS)
+  $(TOOL_VERSIONS) $(DONT_USE_CELLS) $(HOLD_CELLS) $(PHYSICAL_CELLS) $(DELAY_CELLS_FOR_HOLD) $(HOLD_REPAIR_STAGES)
 
 $(SUMS)/synth.sum: FORCE
 	$(call input_sum,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(STAGE_SETTINGS))
@@ -260,7 +264,7 @@ $(SUMS)/groute.sum: FORCE | $(RESULTS_DIR)/cts.odb
 $(SUMS)/route.sum: FORCE | $(RESULTS_DIR)/grouted.odb
 	$(call input_sum,$(RESULTS_DIR)/grouted.def $(FUNC_SDC) flow/common.tcl flow/route.tcl flow/clock_report.tcl \
 	  $(POST_READ_TCL) $(POST_READ_SOURCES),$(STAGE_SETTINGS) $(CORNERS) $(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) \
-	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTED_REPAIR_ROUNDS) $(POST_READ_SETTINGS))
+	  $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTED_REPAIR_ROUNDS) $(POST_READ_SETTINGS) $(HOLD_TIMER_MARGIN))
 
 $(SUMS)/final.sum: FORCE | $(RESULTS_DIR)/routed.odb
 	$(call input_sum,$(RESULTS_DIR)/routed.def $(FUNC_SDC) flow/common.tcl flow/final.tcl flow/clock_report.tcl \
@@ -337,15 +341,17 @@ $(RESULTS_DIR)/cts.odb: $(SUMS)/cts.sum
 	@cat $(REPORTS_DIR)/cts.figures.txt $(REPORTS_DIR)/cts.clock.txt
 
 groute: $(RESULTS_DIR)/grouted.odb
+comma := ,
 $(RESULTS_DIR)/grouted.odb: $(SUMS)/groute.sum
-	@echo "groute: hold repair margin $(or $(GROUTE_HOLD_MARGIN),$(HOLD_MARGIN)) ps"
+	@echo "groute: hold repair $(if $(and $(HOLD_REPAIR_STAGES),$(if $(filter groute,$(HOLD_REPAIR_STAGES)),,none)),none$(comma) left to $(HOLD_REPAIR_STAGES),margin $(or $(GROUTE_HOLD_MARGIN),$(HOLD_MARGIN)) ps)"
 	$(PNR) flow/groute.tcl > $(BUILD)/logs/groute.log 2>&1 || { tail -20 $(BUILD)/logs/groute.log; exit 1; }
 	@sha256sum < $(RESULTS_DIR)/cts.def > $(RESULTS_DIR)/grouted.from
 	@cat $(REPORTS_DIR)/grouted.figures.txt
 
 route: $(RESULTS_DIR)/final.gds $(REPORTS_DIR)/final.png $(REPORTS_DIR)/final_units.png
 $(RESULTS_DIR)/routed.odb: $(SUMS)/route.sum
-	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage grouted --pending $(PENDING)
+	python3 scripts/check_slack.py --reports $(REPORTS_DIR) --stage grouted --pending $(PENDING) \
+	  $(if $(HOLD_REPAIR_STAGES),--hold-from $(firstword $(HOLD_REPAIR_STAGES)))
 	$(PNR) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || { tail -20 $(BUILD)/logs/route.log; exit 1; }
 	@sha256sum < $(RESULTS_DIR)/grouted.def > $(RESULTS_DIR)/routed.from
 	@cat $(REPORTS_DIR)/routed.figures.txt

@@ -941,12 +941,19 @@ Hold repair and timing
 - Repairs and reports time the inputs of a gate one by one, as sign-off does.
 - Repairs aim at 25 ps of setup, since the ingress inputs are the tightest
   paths and their hold cells cost setup.
-- The ingress registers are repaired to 8 ps of hold above the others: the 7.4
-  ps that the hand-off asks of them, and the 0.3 ps between the router's timer
-  and sign-off's, rounded up. The margin is applied by the tree's repair and the
-  routed rounds, not at global route, whose single setup pass comes before hold.
-- The repair at global route uses a hold margin of -0.1 ps, so it leaves ends
-  that already meet hold alone.
+- Hold is repaired once, by the routed rounds on extracted wires. The tree
+  stage and global route repair setup alone. Repairs on estimated wires put in
+  hold buffers that the routed layout mostly did not need (r17, r18).
+- The repair's hold margin is -0.1 ps. At zero, the router's repair also pads
+  ends that already meet hold, and just below zero it leaves them alone.
+- The routed rounds read every clock with 3 ps more hold uncertainty than the
+  constraints' 8 ps, since on routed trials sign-off read up to 2.4 ps less hold
+  than the router's timer at some ends (r18).
+- The ingress registers are repaired to 8 ps of hold above the others, the 7.4
+  ps that the hand-off asks of them rounded up, on top of those 3 ps.
+- The kit's delay cells are kept for hold repair. Placement and setup repair
+  would otherwise take them as small buffers, and their slow-corner delay then
+  sits on setup paths (r18).
 
 Scan chains
 ~~~~~~~~~~~

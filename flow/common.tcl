@@ -49,7 +49,30 @@ proc read_timing_setup {} {
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
+  if {![delay_cells_for_hold_only]} {
+    unset_dont_use $::env(HOLD_CELLS)
+  }
+}
+
+# HOLD REPAIR
+# Where DELAY_CELLS_FOR_HOLD is set, the delay cells are freed for hold repair alone,
+# since design and setup repair would otherwise take them as small buffers. Where
+# HOLD_REPAIR_STAGES is set, only the stages that it names repair hold.
+proc delay_cells_for_hold_only {} {
+  return [expr {[info exists ::env(DELAY_CELLS_FOR_HOLD)] && $::env(DELAY_CELLS_FOR_HOLD) ne ""}]
+}
+
+proc repair_hold {stage margin} {
+  if {[info exists ::env(HOLD_REPAIR_STAGES)] && $::env(HOLD_REPAIR_STAGES) ne ""
+      && $stage ni $::env(HOLD_REPAIR_STAGES)} {
+    puts "$stage: no hold repair, left to $::env(HOLD_REPAIR_STAGES)"
+    return
+  }
   unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin
+  if {[delay_cells_for_hold_only]} {
+    set_dont_use $::env(HOLD_CELLS)
+  }
 }
 
 # After the tree, port delays count from the register nearest the mean arrival of its

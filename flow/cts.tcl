@@ -123,7 +123,7 @@ report_clock_skew -digits 1 > $reports/cts.skew_tree.txt
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold cts $::env(HOLD_MARGIN)
 detailed_placement
 global_connect
 estimate_parasitics -placement

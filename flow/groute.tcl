@@ -26,7 +26,7 @@ set hold_margin $::env(HOLD_MARGIN)
 if {[info exists ::env(GROUTE_HOLD_MARGIN)] && $::env(GROUTE_HOLD_MARGIN) ne ""} {
   set hold_margin $::env(GROUTE_HOLD_MARGIN)
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold groute $hold_margin
 detailed_placement
 global_connect
 

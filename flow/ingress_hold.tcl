@@ -1,3 +1,12 @@
+# HOLD TIMER MARGIN
+# Where the routed repair is the only hold repair, it reads every clock with this much
+# more hold uncertainty, to cover where sign-off's timer reads less hold than the flow's.
+set timer_margin 0.0
+if {[info exists ::env(HOLD_TIMER_MARGIN)] && $::env(HOLD_TIMER_MARGIN) ne ""} {
+  set timer_margin $::env(HOLD_TIMER_MARGIN)
+  set_clock_uncertainty -hold [expr {8.0 + $timer_margin}] [all_clocks]
+}
+
 # INGRESS HOLD MARGIN
 # The ingress registers must keep more hold slack than the rest, since the chip times
 # these inputs with the hand-off constraints and little margin of its own. Repair reads
@@ -11,4 +20,4 @@ foreach pin [get_fanout -from [get_ports {ing_valid[*] ing_key[*] ing_tag[*]}] -
 if {![llength $ingress_clock_pins]} {
   error "ingress_hold: no register takes the ingress inputs"
 }
-set_clock_uncertainty -hold [expr {8.0 + $::env(INGRESS_HOLD_MARGIN)}] [lsort -unique $ingress_clock_pins]
+set_clock_uncertainty -hold [expr {8.0 + $timer_margin + $::env(INGRESS_HOLD_MARGIN)}] [lsort -unique $ingress_clock_pins]

@@ -16,6 +16,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 read_timing_propagated {extract_parasitics -for_timing}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+unset_dont_use $::env(HOLD_CELLS)
 repair_routed_timing -rounds $::env(ROUTED_REPAIR_ROUNDS) -setup_margin $::env(SETUP_MARGIN) \
   -hold_margin $::env(HOLD_MARGIN)
 

@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--stage", required=True, choices=STAGES)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--hold-from", choices=STAGES, default="cts",
+                        help="first stage that repairs hold, where a revision leaves it to a later one")
     args = parser.parse_args()
 
     path = Path(args.reports) / f"{args.stage}.figures.txt"
@@ -63,6 +65,9 @@ def main():
         if STAGES.index(last) < reached:
             continue
         key = f"flow_{args.stage}_{item}"
+        if item == "hold" and reached < STAGES.index(args.hold_from):
+            print(f"NOT JUDGED {key}: hold is repaired from {args.hold_from} on")
+            continue
         if figure not in figures:
             ok, detail = False, f"{figure} is missing"
         else:

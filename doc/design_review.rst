@@ -381,6 +381,23 @@ B5. Building B0 gave B6 to B8.
        margin at global route, before the routed rounds, left the tightest
        ingress paths without setup.
      - medium
-     - The ingress hold margin is applied by the tree's repair and the routed
-       rounds only. What remains of the window is listed with B0's targets.
-     - r16, r17
+     - Hold, the ingress margin with it, is repaired by the routed rounds
+       alone, after every setup repair on estimated wires. The ingress setup
+       then reads +31.1 ps on a trial (r18).
+     - r16, r17, r18
+   * - B9
+     - Placement's design and setup repair took the freed delay cells as small
+       buffers (1,738 of them in r17). They serve no hold path, and their
+       slow-corner delay sits on setup paths.
+     - medium
+     - B0 frees the delay cells for hold repair alone
+       (``DELAY_CELLS_FOR_HOLD``).
+     - r18 (trial A2: setup +8.0 to +22.8 ps, no delay cell after placement)
+   * - B10
+     - With hold repaired once, on the routed layout, at a margin just below
+       zero, sign-off read up to 2.4 ps less hold than the router's timer at
+       some ends, and 36 ends failed by up to 2.3 ps.
+     - high
+     - The routed rounds read every clock with 3 ps more hold uncertainty
+       (``HOLD_TIMER_MARGIN``). Placement and the earlier stages do not see it.
+     - r18 (trials A5 and A7), and B0's sign-off in the release run

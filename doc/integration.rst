@@ -73,7 +73,7 @@ ps (1.12 GHz), from the base's floorplan, pin placement and outline. Its clock t
 placement, timing repair and spare cells are its own. ``make b0`` builds it in
 ``build/b0`` (``REVISION=b0``), its sign-off configuration is
 ``signoff/daisy_lfe_b0.toml``, and ``make REVISION=b0 handoff`` writes its views to
-``build/b0/handoff``. Run r17 is its build and sign-off record, and the
+``build/b0/handoff``. Run r19 is its build and sign-off record (r17 and r18 its trials), and the
 specification (Revision B0) gives its design.
 
 The sections from Clocks to Hand-off hold for B0 as they do for the ECO revision,
@@ -115,7 +115,7 @@ What differs
        clock gates at the centroids of their registers
    * - latest ``clk`` register, slow corner
      - 386.3 ps in the base (mean 361.0 ps)
-     - 327.1 ps (mean 305.6 ps)
+     - 315.2 ps (mean 298.8 ps)
    * - hand-off SDC
      - port delays from the mean clock arrival at the registers of the base's tree
      - port delays from the mean clock arrival at B0's registers
@@ -124,10 +124,10 @@ What differs
      - Clock below
    * - scan chain order
      - stitched by placement, 2,341 clock-leaf changes
-     - re-formed along the clock leaves, 986 clock-leaf changes
+     - re-formed along the clock leaves, 961 clock-leaf changes
    * - spare cells
      - none
-     - 1,056 cells in 88 groups (Spare cells below)
+     - 1,020 cells in 85 groups (Spare cells below)
    * - views
      - ``build/flow/handoff`` and ``build/eco/handoff``
      - B0's GDS, netlist, SPEF, Liberty and SDC in ``build/b0/handoff``
@@ -144,9 +144,10 @@ budgets are the same, because B0's shorter tree moves the mean clock arrival at 
 registers. The chip must take B0's SDC and balance its launching and capturing
 registers to B0's mean insertion delay, not to the base's.
 
-The ingress registers are repaired to 8 ps of hold above the others.
+Hold is repaired once, on the routed wires, and the ingress registers to 8 ps of hold
+above the others.
 
-The figures below come from B0's sign-off and hand-off (run r17).
+The figures below come from B0's sign-off and hand-off (run r19).
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +156,16 @@ The figures below come from B0's sign-off and hand-off (run r17).
    * - figure
      - B0
    * - static IR drop used of the block's 3%, in % and mV
-     - 1.37% (9.6 mV)
+     - 1.72% (12.0 mV)
    * - workload power at the typical corner, and the RAMs' share
-     - 235.1 mW, 172.8 mW of it in the RAMs (estimate)
+     - 234.9 mW, 172.7 mW of it in the RAMs (estimate)
    * - views against flat timing, largest setup and hold difference at each
        corner (``make REVISION=b0 check-handoff``)
-     - slow -1.8 / +1.5 ps, typical -2.2 / +2.0 ps, fast -2.2 / +1.9 ps
+     - slow -5.8 / +5.3 ps, typical -5.8 / +5.1 ps, fast -5.8 / +5.3 ps, all
+       at ``ahb_hwdata[26]`` and over the 5 ps bound
    * - tightest ingress input in flat timing with the hand-off SDC, setup at the
        slow corner and hold at the fast corner
-     - setup +8.0 ps, hold +8.5 ps
+     - setup +31.1 ps, hold +7.9 ps
 
 Clock
 ~~~~~
@@ -171,11 +173,11 @@ Clock
 B0's ``clk`` tree runs as a trunk from the ``clk`` pin to a hub at the middle of
 the die, and the tree builder works below the hub. The clock gates are placed at
 the centroids of their registers. At the slow corner the tree reaches its latest
-register at 327.1 ps, with a mean arrival of 305.6 ps over its registers, against
-386.3 and 361.0 ps in the base. At the fast corner the latest arrival is 223.7 ps
-and the mean 203.0 ps. The tree builder works to a skew limit of 40 ps,
-and the arrivals at the ``clk`` registers spread over 47.4 ps at the slow
-corner and 40.6 ps at the fast corner.
+register at 315.2 ps, with a mean arrival of 298.8 ps over its registers, against
+386.3 and 361.0 ps in the base. At the fast corner the latest arrival is 215.6 ps
+and the mean 199.1 ps. The tree builder works to a skew limit of 40 ps,
+and the arrivals at the ``clk`` registers spread over 32.8 ps at the slow
+corner and 31.8 ps at the fast corner.
 
 Sign-off measures B0's port budgets from B0's reference registers, chosen and used
 as Port timing describes. Their arrivals on sign-off's parasitics, in ps, are:
@@ -189,29 +191,29 @@ as Port timing describes. Their arrivals on sign-off's parasitics, in ps, are:
      - B0, early / late
    * - clk
      - slow
-     - 287.01 / 332.83
+     - 279.91 / 325.66
    * - clk
      - typical
-     - 224.71 / 261.00
+     - 220.13 / 253.96
    * - clk
      - fast
-     - 193.34 / 222.22
+     - 187.38 / 218.70
    * - hclk
      - slow
-     - 125.50 / 147.08
+     - 126.94 / 148.20
    * - hclk
      - typical
-     - 95.34 / 110.40
+     - 95.07 / 110.51
    * - hclk
      - fast
-     - 78.95 / 91.60
+     - 78.29 / 90.61
 
 Spare cells
 ~~~~~~~~~~~
 
 B0 carries groups of spare cells, so that a later stepping can change the logic in
-metal alone. There are 88 groups of 12 cells, 1,056 cells in all (1.08% of the
-instances), and every register lies within 18.7 um of a group. Each group holds
+metal alone. There are 85 groups of 12 cells, 1,020 cells in all (1.04% of the
+instances), and every register lies within 18.6 um of a group. Each group holds
 the following RVT cells.
 
 .. list-table::
@@ -295,8 +297,9 @@ Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision B0 is new, with its views and the list of its spare cells in
-``build/b0/handoff``. The base and the ECO revision are unchanged from release
-1.1.
+``build/b0/handoff``. Its views miss the 5 ps bound against flat timing at one AHB
+input (above), so the chip should time ``ahb_hwdata[26]`` of B0 with 6 ps of margin
+either way. The base and the ECO revision are unchanged from release 1.1.
 
 Clocks
 ------

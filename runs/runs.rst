@@ -299,6 +299,26 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 14,923 (cells, sign-off)
      - r17-b0.rst
+   * - r18
+     - 3e8ff31
+     - revision B0 trials A2 to A9 (A4 stopped at global route), A2, A3, A5 and A7 timed by sign-off (``--only timing``), A3, A7 and A9 powered; the committed settings (A7) then recorded (``--record --only slack,placement,routing,power``)
+     - +31.1 (sign-off, A7)
+     - 0 (sign-off, A7)
+     - +1.4 (sign-off, A7)
+     - 0 edges
+     - 0
+     - 14,877 (cells, sign-off, A7)
+     - r18-b0-hold-repair.rst
+   * - r19
+     - 3e8ff31
+     - release 2.0: clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of 567fa41; base, ECO revision and B0 SIGNOFF PASS; B0's check-handoff failed
+     - +31.3 base, +11.2 ECO, +31.1 B0
+     - 0
+     - +7.2 base and ECO, +1.4 B0
+     - 0 edges
+     - 0
+     - 14,877 (B0 cells, sign-off)
+     - r19-release-2.0.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

@@ -27,40 +27,49 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
-**Revision B0** (run r17, commit 4e57331) is the base's netlist laid out again at
-892.9 ps with a clock tree of its own, the hold repair and timer of release 1.1 and
-spare cells, for a full-layer stepping. It gives SIGNOFF PASS with the release bars on 30 checks, [frozen] included, and passes every project check of its own but the census. It misses three of its own targets
-(setup +8.0 of +11.2 ps, power 235.1 of 233.9 mW, and a census that finds 77.2% of its
-hold buffers and delay cells unneeded against a fifth), and the ingress row below.
-**Release 2.0 is not marked**: no clean-checkout `make signoff` of a released commit
-has been run with B0 in it, so release 1.1 stays the last release.
+**Release 2.0** is marked at commit 567fa41 (run r19). One
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
+base to GDS (its routed DEF equal byte for byte to release 1.1's), applied the ECO round
+(the same DEF again), built revision B0, and ran the sign-off command with the release
+bars and every project check on all three. The base and the ECO revision gave SIGNOFF
+PASS and passed every project check. B0 gave SIGNOFF PASS and passed every project check
+but one, so the run ended `signoff: failed: b0`.
+
+**B0 is not signed off.** Its Liberty views read up to 5.8 ps from flat timing at
+`ahb_hwdata[26]`, where `make REVISION=b0 check-handoff` allows 5 ps, and it draws
+234.9 mW on the workload against its aim of less than 233.9 mW (three attempts, r18).
+Both stand in signoff/pending. B0 is the base's netlist laid out again at 892.9 ps with
+a clock tree of its own, hold repaired once on the routed wires, the timer setting of
+release 1.1 and spare cells, for a full-layer stepping. Every other target of its own
+is met.
 
 | revision | clock | sign-off | layout | figures |
 |---|---|---|---|---|
-| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r15) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
-| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r15) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
-| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, 30 checks (r17) | laid out again: own tree, placement, repair, 1,056 spare cells | setup +8.0 ps, hold +8.1 ps, 94,100 cells, 235.1 mW |
+| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r19) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
+| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r19) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
+| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, [frozen] included (r19); not signed off, views 5.8 ps from flat timing | laid out again: own tree, placement, repair, 1,020 spare cells | setup +31.1 ps, hold +1.4 ps, 93,032 cells, 234.9 mW |
 
-| B0 target | B0 must reach | B0 (r17) | released figure |
+| B0 target | B0 must reach | B0 (r19) | released figure |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars, [frozen] included | SIGNOFF PASS with the release bars, 30 checks | base and ECO revision pass |
-| setup WNS at SS, 892.9 ps | at least +11.2 ps | +8.0 ps, **missed** (ingress window, r17) | +11.2 ps |
-| hold WNS at FF, both modes | at least 0 | +8.1 ps | +7.2 ps |
-| ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +8.0 ps, **missed**; hold +8.5 ps | +19.8 and +7.4 ps |
-| clock insertion at SS, latest register or RAM clock pin | at most 330 ps, `make check-clocks` | 327.1 ps (mean 305.6) | latest 386.3 ps (mean 361.0) |
-| hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 77.2%, **missed** (r17) | 85.4% on the base by the same census |
-| routed instances, spares included | fewer than 97,122 | 94,100 | 97,122 |
-| power on the workload at TT | below 233.9 mW | 235.1 mW, **missed** (clock tree +1.0 mW) | 233.9 mW |
-| SLVT share | at most 35% | 9.4% | 9.3% |
-| static IR drop | at most 3% per rail | 1.37% | 1.34% |
-| port register skew | 5% of the period about the mean (44.6 ps) | 18.5 ps | 26.3 ps |
+| sign-off | SIGNOFF PASS with the release bars, [frozen] included | SIGNOFF PASS with the release bars | base and ECO revision pass |
+| setup WNS at SS, 892.9 ps | at least +11.2 ps | +31.1 ps | +11.2 ps |
+| hold WNS at FF, both modes | at least 0 | +1.4 ps | +7.2 ps |
+| ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +31.1 ps, hold +7.9 ps | +19.8 and +7.4 ps |
+| clock insertion at SS, latest register or RAM clock pin | at most 330 ps, `make check-clocks` | 315.2 ps (mean 298.8) | latest 386.3 ps (mean 361.0) |
+| hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 299 of 2,339 (12.8%) | 85.4% on the base by the same census |
+| routed instances, spares included | fewer than 97,122 | 93,032 | 97,122 |
+| power on the workload at TT | below 233.9 mW | 234.9 mW, **missed** (best trial 234.7, r18) | 233.9 mW |
+| SLVT share | at most 35% | 9.6% (8,933 cells) | 9.3% |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) | 1.34% |
+| port register skew | 5% of the period about the mean (44.6 ps) | 9.7 ps | 26.3 ps |
 
 B0's clock tree has a trunk from the clk pin to a hub at the middle of the die, its
 clock gates at the centroids of their registers in SLVT, and the tree builder below the
-hub with a skew limit of 40 ps (doc/specification.rst, Revision B0; trials in r16). Its
-scan chains are re-formed along the clock leaves (986 leaf changes against the base's
-2,341), and its 88 groups of spare cells put every register within 18.7 um of one
-(doc/integration.rst, Revision B0).
+hub with a skew limit of 40 ps (doc/specification.rst, Revision B0; trials in r16). Hold
+is repaired only by the routed rounds, with the kit's delay cells kept for that repair
+(r18). Its scan chains are re-formed along the clock leaves (961 leaf changes
+against the base's 2,341), and its 85 groups of spare cells put every register within
+18.6 um of one (doc/integration.rst, Revision B0).
 
 **Release 1.1.** Its figures come from commit 61c5902 (run r15): a
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
@@ -103,13 +112,15 @@ listed in doc/integration.rst (Changes from release 1.0 to 1.1):
 |---|---|---|---|---|---|
 | 1.0 | c45daf2 | r13 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -16.3 to +2.2 ps, under a bound widened to 3 ps above and 20 below |
 | 1.1 | 61c5902 | r15 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps, bound 5 ps either way |
+| 2.0 | 567fa41 | r19 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps; B0 -5.8 to +5.3 ps, over the bound |
 
 What is closed for the base and the ECO revision: both at their own clocks with every target of the
 specification held (table below), the ECO round within its caps, the hand-off views of
 both revisions within 5 ps of flat timing, and the integration notes
 (doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
-target of the specification. signoff/pending holds one row, B0's census
-(`b0_hold_removal`), which `make signoff-b0` fails on.
+target of the specification. signoff/pending holds two rows of B0, its views
+(`b0_handoff_views`), on which `make signoff-b0` fails, and its power (`b0_power`).
+Release 2.0 adds revision B0 to release 1.1's layouts, which are unchanged.
 
 The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
 touch simulation-only checks, and synthesis gives the same netlist byte for byte. The
@@ -171,23 +182,21 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
 
 ## Known weaknesses
 
-- B0's setup at SS is +8.0 ps against its aim of +11.2 ps, and its ingress inputs
-  keep less setup than the ECO revision's. The ingress registers along the west edge
-  are clocked about 12 ps before the reference register at the slow corner and 17 ps
-  after it at the fast corner, so the delay cells that pay their hold cost their setup.
-  Three settings of the repair were routed (r17); a dedicated branch of the tree for the
-  ingress registers was not tried.
-- B0's census finds 4,370 of its 5,664 hold buffers and delay cells unneeded (77.2%,
-  aim at most a fifth): 1,738 delay cells that repair took as buffers at placement, hold
-  buffers from the repairs on estimated wires before routing, and the coarse step of a
-  delay cell at the ingress bits (r17). Only the -0.1 ps margin at global route was
-  tried.
-- B0 draws 235.1 mW on the workload at TT, 1.2 mW over the ECO revision: its clock tree
-  of SLVT buffers of x12 and larger takes 1.0 mW more, and the 176 spare flops on the
-  tree 0.23 mW (r17).
-- B0's clock insertion (327.1 ps, aim 330) moved by up to 13 ps between placements that
+- B0's Liberty views read up to 5.8 ps pessimistic on setup and 5.3 ps optimistic on
+  hold against flat timing at `ahb_hwdata[26]`, an AHB input with 701 ps of setup and
+  148 ps of hold slack at the slow corner, where `make REVISION=b0 check-handoff` allows
+  5 ps (r19). The base's and the ECO revision's views stay within 2.8 ps. The cause has
+  not been diagnosed, and no fix has been tried.
+- B0 draws 234.9 mW on the workload at TT, 1.0 mW over the ECO revision. Fewer hold
+  cells, power recovery by the router and a lower setup aim were tried (best 234.7 mW,
+  r18). Its clock tree of SLVT buffers of x12 and larger draws about 9 mW in the leaf
+  buffers alone.
+- B0's clock insertion (315.2 ps, aim 330) moved by up to 13 ps between placements that
   differed only in a setting that placement does not time (r16), so a change anywhere
   before the tree can take it over its aim.
+- B0's routed rounds repair hold with 3 ps more uncertainty than the constraints, since
+  sign-off read up to 2.4 ps less hold than the router's timer on routed trials (r18).
+  292 of its 2,304 hold buffers are not needed, most of them bought by that margin.
 
 - Mutant 9 survives: the acknowledge toggles cleared at the same clk edge as the end of
   the clk side's reset view instead of eight edges earlier. Without metastability, and
@@ -212,8 +221,8 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   against their own bar of 7.4 ps (`make hold-removal` as it now stands, on the same
   layout). The released layouts keep the rest, which cost area and leakage but no
   timing. The router's last hold repair at global route added 3,974 of them at ends that
-  already met hold. B0 sets `GROUTE_HOLD_MARGIN=-0.1`, and took 1,006 buffers there
-  (r17).
+  already met hold. B0 repairs hold only on the routed layout, and needs 2,040 of its
+  2,339 hold buffers and delay cells (r19).
 - The Liberty views read up to 2.4 ps more hold slack than flat timing of the block, at
   `ahb_hwdata[20]`, which has 182.9 ps of hold slack at the slow corner and 81.3 ps at
   the fast one (r14). The views carry no derate on their delay arcs, so the chip must
@@ -224,7 +233,7 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   those inputs one by one (`TIMER_INPUTS=separate`), which agrees with sign-off within
   0.27 ps, but no full build has been made with it.
 - Sign-off's drc has checked 394 of the die's 672 windows of the base and 384 of the ECO
-  revision over nine and eight draws (r14, r17), and 135 of B0's. Its draws favour some
+  revision over nine and eight draws (r14, r17), and 135 of B0's (default draw, r19). Its draws favour some
   windows, so the other 278 of the base have never been run through the deck. Under seeds 1 to 7 the mutants
   left 15 survivors with no difference at the ports (a never-selected input, counter
   gates that add zero on extra edges, undefined read cycles and counter bits beyond 2^23

@@ -334,7 +334,8 @@ and the block places no rule on ``ing_valid``, ``ing_key`` or ``ing_tag`` while
 
 - in every cycle in which the clk domain is in reset (see Resets),
 - from the end of a reset until the reset sweep has finished and a commit has
-  loaded the boundaries (STATUS.TABLE_READY), at power-up too,
+  loaded the boundaries (STATUS.TABLE_READY), at power-up too. It rises in the
+  cycle after that commit's apply cycle (Table updates),
 - while the selector's two-entry skid buffer is full. It fills when RAM reads
   are held for a cache write, for a nearly full request queue or for a nearly
   full output queue (specification, Pipeline).
@@ -361,7 +362,7 @@ q + L, exactly. ``preq_key`` and ``preq_tag`` are not defined while
   and RESULT_UNEXPECTED counts it. After a reset of the clk domain, results
   still arriving for requests sent before it are of this kind.
 - While the clk domain is in reset, ``pres_valid`` is ignored and counted
-  nowhere.
+  nowhere. The exact cycles are given under Resets.
 
 Results
 ~~~~~~~
@@ -422,8 +423,10 @@ wins.
 Latencies
 ~~~~~~~~~
 
-These are the figures the testbench measures. "No contention" means no other
-selector requests the same partition, and no read is held.
+The testbench measures these figures, except the two longest times, which
+follow from the read stops, the queue sizes and the retry bound. "No
+contention" means no other selector requests the same partition, and no read
+is held.
 
 .. list-table::
    :header-rows: 1
@@ -442,10 +445,19 @@ selector requests the same partition, and no read is held.
    * - key to miss result
      - 5 + L + 3, without contention
      - 16
+   * - key to miss result, longest
+     - 5N + L + 3, under any contention and read stops, when the partition
+       returns the result
+     - 71
    * - key to hit result
      - cycle of ``res_valid`` minus cycle of the handshake, when the output
        queue is empty and no miss result takes that cycle's slot
      - 4
+   * - key to hit result, longest
+     - a hit leaves only in a cycle in which no miss result takes its
+       selector's ``res_`` slot, and a selector can have a miss result in
+       every cycle.
+     - no bound
    * - RAM read of a key
      - a key accepted in cycle h is read at edge h + 2. If that edge is taken
        by a cache write or the read is held (RAM reads), it is read at the
@@ -489,18 +501,18 @@ Table updates
 
 Software writes the shadow boundaries (BOUND_LO and BOUND_HI), then writes 1 to
 COMMIT. The commit crosses to the clk domain. There it loads all seven
-boundaries and advances the epoch by one (modulo 128) in a single clk cycle,
-the apply cycle, and starts a commit sweep of 1,024 cycles (specification,
-Table update and epoch).
+boundaries and advances the epoch by one (modulo 128) at one clk edge, and
+starts a commit sweep of 1,024 cycles (specification, Table update and epoch).
+The apply cycle is the first cycle that uses the new boundaries and epoch.
 
 - Range selection uses unsigned compares. The partition of a key is the number
   of boundaries i (0 to 6) with key ≥ B[i], so 0 to 7. The boundaries need not
   be sorted.
 - A key whose range selection takes place in or after the apply cycle is routed
   by the new boundaries and carries the new epoch. One selected before it is
-  routed by the old boundaries and carries the old epoch, even if its tag
-  compare or arbitration falls after the apply cycle. Its result is delivered,
-  but never cached.
+  routed by the old boundaries with the old epoch, even if its tag compare or
+  arbitration falls after the apply cycle. Its result is delivered, but never
+  cached.
 - A hit requires an entry of the current epoch. After the apply cycle no key
   hits an entry cached under an older epoch.
 - Once a read of EPOCH has returned the new epoch, every key accepted after
@@ -520,13 +532,15 @@ Where requests meet
      - outcome
    * - two or more selectors on one partition in one cycle
      - One is granted by rotating priority and the others hold and retry in
-       the next cycle. Which one wins is not visible at the ports, and the
-       order
-       among them is free, within the retry bound. The cycle is a contention
-       and creates one fill candidate, the winner's result.
+       the next cycle. The order among them is free, within the retry bound.
+       The cycle is a contention and creates one fill candidate, the winner's
+       result.
    * - contention at several partitions in one cycle
-     - At most one becomes a fill, picked by the fill unit's own rotating
-       priority. The others are dropped and counted in FILLS_DROPPED.
+     - At most one becomes a fill. The fill unit takes the first contending
+       partition at or after a pointer, wrapping at P. The pointer is
+       partition 0 after ``rst_n`` and moves to the partition after the
+       chosen one whenever a candidate is accepted. The others are dropped
+       and counted in FILLS_DROPPED.
    * - a fill candidate less than four cycles after an accepted one, or
        during a sweep
      - dropped and counted. Outside the reset sweep, any two cache writes are
@@ -549,7 +563,8 @@ Where requests meet
      - The commit is copied into the clk side's staged copy at once and
        applied when the sweep ends. It is never lost. While one commit is
        staged, a further commit waits on the AHB side with COMMIT_PENDING at 1.
-   * - a key in range selection in the apply cycle of a commit
+   * - a key in range selection before the apply cycle of a commit, and
+       still in flight in it
      - It is routed by the old boundaries with the old epoch, and its result
        is not cached.
    * - a partition result when none is due
@@ -565,10 +580,14 @@ Where requests meet
      - not taken. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY.
    * - a write to BOUND or COMMIT while COMMIT_PENDING is 1
      - ERROR, and the register keeps its value
-   * - a counter read while the counter counts
-     - The value is the counter's value at one clk edge between the address
-       phase and the end of the transfer. Read with the traffic stopped for an
-       exact figure.
+   * - a read of a counter or of EPOCH while it changes
+     - The value is the register's value at one clk edge between the address
+       phase and the end of the transfer. A counter includes an event by the
+       third ``clk`` edge after the port cycle that shows it. That cycle is
+       the handshake for LOOKUPS, ``preq_valid`` for REQUESTS and the hit's
+       ``res_valid`` for HITS. RESULT_MISSING and RESULT_UNEXPECTED include
+       it by the fourth edge after its ``pres_`` cycle. Read with the traffic
+       stopped for an exact figure.
 
 Register block
 --------------
@@ -735,8 +754,15 @@ STATUS
      - 0
      - read as 0
 
-Bits 1 to 3 come from the clk domain through two-flop synchronizers and lag it
-by a few ``hclk`` cycles.
+Bits 1 to 3 come from the clk domain through two-flop synchronizers, and
+their lag is bounded under Responses. At the clk side, SWEEP_ACTIVE is set at
+the first reset edge and at the edge that begins an apply cycle. It is cleared
+at the edge after the cycle in which the sweep's last row takes a write slot.
+That is edge m + 257 for the reset sweep (Resets), and 1,021 to 1,024 cycles
+after the apply cycle begins for a commit sweep. A commit staged behind a
+sweep is applied at the next edge, so SWEEP_ACTIVE is then 0 at the clk side
+for one cycle, which STATUS can miss. TABLE_READY is cleared at the first reset
+edge and set at the edge that begins the apply cycle.
 
 Responses
 ~~~~~~~~~
@@ -772,9 +798,9 @@ gives the response.
 
 The bounds below hold while ``clk`` runs, and the testbench may use them as
 time-outs. Each counts ``hclk`` edges after the event, so that "within 3" means
-that the flag has its new value after the third edge and a STATUS read sampled
-at the fourth edge shows it. They also hold when any synchronizer resolves a
-change one cycle late (specification, Crossings).
+that the flag has its new value after the third edge and a STATUS read whose
+address phase is taken at the fourth edge shows it. They also hold when any
+synchronizer resolves a change one cycle late (specification, Crossings).
 
 .. list-table::
    :header-rows: 1
@@ -792,6 +818,9 @@ change one cycle late (specification, Crossings).
    * - CLK_IN_RESET is 0
      - the last reset edge of the clk domain (m + 1 below)
      - 9
+   * - SWEEP_ACTIVE or TABLE_READY has its new value
+     - the ``clk`` edge at which the clk side changes it (STATUS)
+     - 3
    * - LINK_READY is 1
      - the first edge at which ``hresetn`` is sampled high
      - 9
@@ -849,6 +878,8 @@ must run during the reset.
 
 - In cycles k + 2 to m + 1, ``ing_ready``, ``preq_valid`` and ``res_valid`` are
   0.
+- ``pres_valid`` is ignored in cycles k + 1 to m and taken from cycle m + 1,
+  where a ``pres_valid`` with no result due counts in RESULT_UNEXPECTED.
 - Every key in flight is lost without a result, including keys accepted up to
   cycle k + 1. Results of earlier keys that appear before cycle k + 2 are
   normal results.
@@ -857,9 +888,10 @@ must run during the reset.
 - From cycle m + 2 the reset sweep writes all 256 rows invalid, one row per
   cycle, with lookups off (STATUS.SWEEP_ACTIVE).
 - ``ing_ready`` stays 0 until the sweep has finished and a commit has loaded
-  the boundaries (TABLE_READY), at power-up too. A commit written during the
-  reset sweep is staged and applied when the sweep ends, which starts a commit
-  sweep.
+  the boundaries (TABLE_READY), at power-up too. A commit that reaches the clk
+  side during the reset sweep is staged and applied when the sweep ends, with
+  apply cycle m + 258, and starts a commit sweep. ``ing_ready`` can therefore
+  rise from cycle m + 259.
 - The hclk side keeps running. While it sees the clk domain in reset
   (CLK_IN_RESET), COMMIT_PENDING is 0, a read in flight ends with ERROR, and
   accesses to COMMIT and the RO clk registers end with ERROR. ID, CONFIG,

@@ -271,10 +271,13 @@ way and request epoch from its issue register with ``grant_q``.
 - At most one cache write (fill or sweep) is accepted every four cycles. A
   candidate is accepted only if no write was accepted in the three decision
   cycles before.
-- Among several contending partitions in one cycle, the fill unit picks one by
-  its own rotating priority.
-- During a sweep the write slots belong to the sweep, and candidates are
-  dropped.
+- Among several contending partitions in one cycle, the fill unit picks the
+  first at or after a pointer, wrapping at P. The pointer starts at partition 0
+  after ``rst_n`` and moves to the partition after the chosen one whenever a
+  candidate is accepted.
+- From the apply cycle until its last row has a write slot, a commit sweep
+  takes every free slot and every fill candidate is dropped, as during the
+  reset sweep.
 - Every candidate not written with a valid new entry is counted in
   FILLS_DROPPED, which can add several in one cycle (the counter's event is a
   count of up to P + 1).
@@ -344,11 +347,12 @@ where it is copied into a staged copy of the boundaries, and the acknowledge
 returns to clear COMMIT_PENDING.
 
 - With no sweep running, a commit is applied as soon as it is copied. Applying
-  it loads all seven boundaries and advances the epoch by one (modulo 128) in a
-  single clk cycle. A commit sweep then writes every row (256) with all ways
-  invalid, one row per write slot, which takes 1,024 cycles.
-- Lookups continue during a commit sweep. Fill candidates are dropped while it
-  runs.
+  it loads all seven boundaries and advances the epoch by one (modulo 128) at
+  one clk edge. The apply cycle is the cycle that begins at that edge, the
+  first to use the new values. A commit sweep then writes every row (256) with
+  all ways invalid, one row per write slot, which takes 1,024 cycles.
+- Lookups continue during a commit sweep, and fill candidates are dropped while
+  it owns the write slots (Fill).
 - A commit that arrives while a sweep runs is copied into the staged copy at
   once and applied when the sweep ends. It is never lost.
 - While one commit is staged, a further commit is not copied and gets no
@@ -363,10 +367,10 @@ Request epoch
 
 The request epoch is sampled in the same cycle as the boundaries used for the
 range compare, registered with the partition at E2 and carried through the
-queue, the issue register and the fill context. A key in range selection at the
-apply cycle is routed by the old boundaries and carries the old epoch, so the
-partition's old answer can never be cached under the new epoch (second review,
-case 2). Hits still compare against the current epoch.
+queue, the issue register and the fill context. A key whose range selection
+comes before the apply cycle is routed by the old boundaries with the old
+epoch, and its result is not cached (second review, case 2). Hits still compare
+against the current epoch.
 
 Reset sweep and table_ready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,10 +473,11 @@ pass the change one cycle late, and never two. The message model (Protocol
 models) gives each synchronizer of the crossings that choice at every edge
 where its input has just changed: ``lfe_reset_sync`` on ``rst_n``, the
 ``hresetn`` flag and both request toggles into ``clk``, and CLK_IN_RESET, the
-``hresetn`` view and both acknowledges into ``hclk``. It proves each bound of
-the interface document with and without late resolution, and with late
-resolution it finds a counterexample to each bound one ``hclk`` cycle tighter.
-The bounds are counted in ``hclk`` edges after the event.
+``hresetn`` view and both acknowledges into ``hclk``. Except for SWEEP_ACTIVE
+and TABLE_READY, it proves each bound of the interface document with and
+without late resolution, and with late resolution it finds a counterexample to
+each bound one ``hclk`` cycle tighter. The bounds are counted in ``hclk`` edges
+after the event.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +512,11 @@ The bounds are counted in ``hclk`` edges after the event.
      - 6
      - 7
      - fails
+   * - SWEEP_ACTIVE or TABLE_READY after the ``clk`` edge that changes it,
+       through the same two flops as CLK_IN_RESET
+     - 2
+     - 3
+     - not modelled
 
 A bound of 4 cycles for CLK_IN_RESET holds from the first reset edge, but not
 from ``rst_n`` falling. The model's counterexample has ``rst_n`` fall just
@@ -517,10 +527,10 @@ CLK_IN_RESET one edge late, so the flag is 1 only after the fifth edge.
 The model lets ``clk`` make two or three edges per ``hclk`` period, which
 includes the real ratio of 2.7 to 2.8. The bounds therefore hold at the real
 ratio, but they are shown to be tight only at the model's. The testbench has no
-metastability and checks the figures of the interface document. Set to the
-on-time figures, its resets, commit, registers, workload and latency runs pass
-as well, and in ``+test=resets`` CLK_IN_RESET meets its figure of 2 with no
-margin.
+metastability and checks the interface document's bounds, except those of
+SWEEP_ACTIVE and TABLE_READY. Set to the on-time figures, its resets, commit,
+registers, workload and latency runs pass as well, and in ``+test=resets``
+CLK_IN_RESET meets its figure of 2 with no margin.
 
 Resets
 ~~~~~~

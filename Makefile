@@ -163,8 +163,15 @@ export CTS_TRUNK_LAYERS := M5:M7
 # The tree's inner nets keep off M4, whose pitch and resistance suit the short signal
 # wires, while its leaf nets route as signals do.
 export MIN_CLK_ROUTING_LAYER := M5
+
+# PORT BUFFERS
+# An input port whose nearest cell stands farther than this from its pin gets a buffer
+# at the pin once the tree stands. The ingress ports' cells stand beside their fences,
+# up to 22 um away.
+export PORT_BUFFER_REACH_UM := 25
+export PORT_BUFFER_CELL := BUFx4_ASAP7_75t_R
 CTS_OWN_SETTINGS := $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_STAGES) $(CTS_TRUNK_LAYERS) $(CTS_CLUSTER_DIAMETER) \
-  $(CTS_BUFFER_DISTANCE)
+  $(CTS_BUFFER_DISTANCE) $(PORT_BUFFER_REACH_UM) $(PORT_BUFFER_CELL)
 
 # INGRESS HOLD
 # The ingress registers are repaired to this much hold above the others, the hand-off's

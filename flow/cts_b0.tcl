@@ -128,6 +128,41 @@ source $::env(FLOW_DIR)/restitch_b0.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/cts.skew_tree.txt
 
+# PORT BUFFERS
+# Placement's own buffers can leave a port driving up to 75 um of wire to the logic. A
+# timing view carries such a wire as the pin's capacitance, without its resistance, so
+# the chip would time the port slower than the block does. Each input port whose nearest
+# cell stands beyond the reach gets a buffer at its pin, and no output port may be driven
+# from beyond it. Setup repair would take the new buffers out again, so they and their
+# port nets are kept from it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set reach [expr {$::env(PORT_BUFFER_REACH_UM) * $dbu}]
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    lappend nearest [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+  }
+  if {![llength $nearest] || [tcl::mathfunc::min {*}$nearest] <= $reach} continue
+  if {[get_property $port direction] ne "input"} {
+    error "[get_full_name $port] is driven from [expr {[tcl::mathfunc::min {*}$nearest] / $dbu}] um"
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+  set net [get_nets -of_objects $port]
+  insert_buffer -net [get_full_name $net] -buffer_cell $::env(PORT_BUFFER_CELL) -location [list $x $y] \
+    -buffer_name port_buffer
+  set_dont_touch $net
+  set_dont_touch [get_cells -of_objects $net]
+  puts "port buffer: [get_full_name $port], nearest cell [expr {[tcl::mathfunc::min {*}$nearest] / $dbu}] um away"
+}
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold cts $::env(HOLD_MARGIN)

@@ -291,7 +291,7 @@ Revision B0 review
 
 The plan for revision B0 was read for faults in ordinary operation, at the limits
 and mode changes, and against the budgets, before its first layout. That gave B1 to
-B5. Building B0 gave B6 to B8.
+B5. Building B0 gave B6 to B11.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +401,15 @@ B5. Building B0 gave B6 to B8.
      - The routed rounds read every clock with 3 ps more hold uncertainty
        (``HOLD_TIMER_MARGIN``). Placement and the earlier stages do not see it.
      - r18 (trials A5 and A7), and B0's sign-off in the release run
+   * - B11
+     - B0's Liberty views read 5.8 ps from flat timing at ``ahb_hwdata[26]``
+       (r19). Placement's own buffers left 15 AHB write ports driving 30 to
+       75 um of wire, which a view carries as pin capacitance without its
+       resistance.
+     - medium
+     - Once the tree stands, each input port whose nearest cell is more than
+       25 um from its pin gets a buffer at the pin, and the flow stops on an
+       output port driven from farther. Holding the port nets and moving their
+       cells to the pins at placement also closed the views, but the new
+       placement took the latest clock to 332.6 ps.
+     - r20, and ``make REVISION=b0 check-handoff``

@@ -73,8 +73,8 @@ ps (1.12 GHz), from the base's floorplan, pin placement and outline. Its clock t
 placement, timing repair and spare cells are its own. ``make b0`` builds it in
 ``build/b0`` (``REVISION=b0``), its sign-off configuration is
 ``signoff/daisy_lfe_b0.toml``, and ``make REVISION=b0 handoff`` writes its views to
-``build/b0/handoff``. Run r19 is its build and sign-off record (r17 and r18 its trials), and the
-specification (Revision B0) gives its design.
+``build/b0/handoff``. Run r20 is its build record (r17, r18 and r19 its earlier
+builds), and the specification (Revision B0) gives its design.
 
 The sections from Clocks to Hand-off hold for B0 as they do for the ECO revision,
 except where this section says otherwise.
@@ -115,7 +115,7 @@ What differs
        clock gates at the centroids of their registers
    * - latest ``clk`` register, slow corner
      - 386.3 ps in the base (mean 361.0 ps)
-     - 315.2 ps (mean 298.8 ps)
+     - 317.5 ps (mean 297.5 ps)
    * - hand-off SDC
      - port delays from the mean clock arrival at the registers of the base's tree
      - port delays from the mean clock arrival at B0's registers
@@ -145,9 +145,10 @@ registers. The chip must take B0's SDC and balance its launching and capturing
 registers to B0's mean insertion delay, not to the base's.
 
 Hold is repaired once, on the routed wires, and the ingress registers to 8 ps of hold
-above the others.
+above the others. Every input port's first cell stands within 25 um of its pin, so
+each view's pin capacitance is that of a cell and a short wire.
 
-The figures below come from B0's sign-off and hand-off (run r19).
+The figures below come from B0's sign-off and hand-off (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -156,16 +157,15 @@ The figures below come from B0's sign-off and hand-off (run r19).
    * - figure
      - B0
    * - static IR drop used of the block's 3%, in % and mV
-     - 1.72% (12.0 mV)
+     - 1.72% (12.0 mV) on r19's layout
    * - workload power at the typical corner, and the RAMs' share
-     - 234.9 mW, 172.7 mW of it in the RAMs (estimate)
+     - 234.7 mW, 172.7 mW of it in the RAMs (estimate)
    * - views against flat timing, largest setup and hold difference at each
        corner (``make REVISION=b0 check-handoff``)
-     - slow -5.8 / +5.3 ps, typical -5.8 / +5.1 ps, fast -5.8 / +5.3 ps, all
-       at ``ahb_hwdata[26]`` and over the 5 ps bound
+     - slow -0.75 / -0.73 ps, typical -0.73 / -0.53 ps, fast -0.66 / -0.48 ps
    * - tightest ingress input in flat timing with the hand-off SDC, setup at the
        slow corner and hold at the fast corner
-     - setup +31.1 ps, hold +7.9 ps
+     - setup +27.1 ps, hold +8.3 ps
 
 Clock
 ~~~~~
@@ -173,11 +173,11 @@ Clock
 B0's ``clk`` tree runs as a trunk from the ``clk`` pin to a hub at the middle of
 the die, and the tree builder works below the hub. The clock gates are placed at
 the centroids of their registers. At the slow corner the tree reaches its latest
-register at 315.2 ps, with a mean arrival of 298.8 ps over its registers, against
-386.3 and 361.0 ps in the base. At the fast corner the latest arrival is 215.6 ps
-and the mean 199.1 ps. The tree builder works to a skew limit of 40 ps,
-and the arrivals at the ``clk`` registers spread over 32.8 ps at the slow
-corner and 31.8 ps at the fast corner.
+register at 317.5 ps, with a mean arrival of 297.5 ps over its registers, against
+386.3 and 361.0 ps in the base. At the fast corner the latest arrival is 215.3 ps
+and the mean 198.1 ps. The tree builder works to a skew limit of 40 ps,
+and the arrivals at the ``clk`` registers spread over 40.6 ps at the slow
+corner and 34.2 ps at the fast corner.
 
 Sign-off measures B0's port budgets from B0's reference registers, chosen and used
 as Port timing describes. Their arrivals on sign-off's parasitics, in ps, are:
@@ -191,22 +191,22 @@ as Port timing describes. Their arrivals on sign-off's parasitics, in ps, are:
      - B0, early / late
    * - clk
      - slow
-     - 279.91 / 325.66
+     - 279.18 / 327.42
    * - clk
      - typical
-     - 220.13 / 253.96
+     - 220.08 / 255.68
    * - clk
      - fast
-     - 187.38 / 218.70
+     - 188.37 / 219.49
    * - hclk
      - slow
-     - 126.94 / 148.20
+     - 127.10 / 148.37
    * - hclk
      - typical
-     - 95.07 / 110.51
+     - 95.19 / 110.56
    * - hclk
      - fast
-     - 78.29 / 90.61
+     - 78.36 / 90.66
 
 Spare cells
 ~~~~~~~~~~~
@@ -297,9 +297,7 @@ Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision B0 is new, with its views and the list of its spare cells in
-``build/b0/handoff``. Its views miss the 5 ps bound against flat timing at one AHB
-input (above), so the chip should time ``ahb_hwdata[26]`` of B0 with 6 ps of margin
-either way. The base and the ECO revision are unchanged from release 1.1.
+``build/b0/handoff``. The base and the ECO revision are unchanged from release 1.1.
 
 Clocks
 ------

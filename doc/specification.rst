@@ -965,6 +965,24 @@ Hold repair and timing
   would otherwise take them as small buffers, and their slow-corner delay then
   sits on setup paths (r18).
 
+Port buffers
+~~~~~~~~~~~~
+
+Timing-driven placement buffers some port nets itself, so buffer_ports leaves
+those ports alone, and placement's design repair put buffers of its own in place
+of others. Such a buffer stands near the logic that it drives. In B0's first
+build 15 AHB write ports drove 30 to 75 um of wire that way. A timing view
+carries that wire as the pin's capacitance, without its resistance, so the
+chip's driver is timed slower than in the block. At ``ahb_hwdata[26]`` (67 um,
+12.9 fF) the views read 5.8 ps from flat timing, over the hand-off's 5 ps
+(r20).
+
+Once the tree stands, every input port whose nearest cell is more than 25 um
+from its pin gets a BUFx4 at the pin, and the flow stops on an output port
+driven from farther. The reach clears the ingress ports, whose cells stand
+beside their fences up to 22 um from the pins, since the fences hold only
+ingress registers.
+
 Scan chains
 ~~~~~~~~~~~
 

@@ -319,6 +319,16 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 14,877 (B0 cells, sign-off)
      - r19-release-2.0.rst
+   * - r20
+     - 3e8ff31
+     - revision B0 trials P1 to P3 and Q1, Q2 with buffers at the input pins, P3, Q1 and Q2 timed by sign-off with their hand-off views; Q2 (committed) recorded (``--record --only slack,placement,routing,power``)
+     - +27.1 (sign-off, Q2)
+     - 0 (sign-off, Q2)
+     - +0.6 (sign-off, Q2)
+     - 0 edges
+     - 0
+     - 14,844 (cells, sign-off, Q2)
+     - r20-b0-port-buffers.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

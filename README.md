@@ -35,33 +35,38 @@ bars and every project check on all three. The base and the ECO revision gave SI
 PASS and passed every project check. B0 gave SIGNOFF PASS and passed every project check
 but one, so the run ended `signoff: failed: b0`.
 
-**B0 is not signed off.** Its Liberty views read up to 5.8 ps from flat timing at
-`ahb_hwdata[26]`, where `make REVISION=b0 check-handoff` allows 5 ps, and it draws
-234.9 mW on the workload against its aim of less than 233.9 mW (three attempts, r18).
-Both stand in signoff/pending. B0 is the base's netlist laid out again at 892.9 ps with
-a clock tree of its own, hold repaired once on the routed wires, the timer setting of
-release 1.1 and spare cells, for a full-layer stepping. Every other target of its own
-is met.
+**B0 is not yet signed off.** Release 2.0's B0 (r19) failed one project check: its
+Liberty views read up to 5.8 ps from flat timing at `ahb_hwdata[26]`, where
+`make REVISION=b0 check-handoff` allows 5 ps. Placement's own buffers had left 15 AHB
+write ports driving up to 75 um of wire, which a view carries as pin capacitance
+without its resistance. B0 now puts a buffer at the pin of every input port whose
+nearest cell is more than 25 um away, once the tree stands, and its views read within
+0.75 ps of flat timing (r20). A release run of B0 with that change has not been made
+yet. B0 still draws more power than its aim (234.5 mW against less than 233.9 mW),
+which stands in signoff/pending. B0 is the base's netlist laid out again at 892.9 ps
+with a clock tree of its own, hold repaired once on the routed wires, the timer
+setting of release 1.1 and spare cells, for a full-layer stepping. Every other target
+of its own is met.
 
 | revision | clock | sign-off | layout | figures |
 |---|---|---|---|---|
 | base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r19) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
 | ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r19) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
-| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars, [frozen] included (r19); not signed off, views 5.8 ps from flat timing | laid out again: own tree, placement, repair, 1,020 spare cells | setup +31.1 ps, hold +1.4 ps, 93,032 cells, 234.9 mW |
+| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | r19's layout: SIGNOFF PASS with the release bars, [frozen] included, views 5.8 ps from flat timing; r20's layout: timing, placement, routing and power by sign-off, views within 0.75 ps, no release run yet | laid out again: own tree, placement, repair, 15 buffers at input pins, 1,020 spare cells | setup +27.1 ps, hold +0.6 ps, 92,991 cells, 234.7 mW (r20) |
 
-| B0 target | B0 must reach | B0 (r19) | released figure |
+| B0 target | B0 must reach | B0 (r20) | released figure |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars, [frozen] included | SIGNOFF PASS with the release bars | base and ECO revision pass |
-| setup WNS at SS, 892.9 ps | at least +11.2 ps | +31.1 ps | +11.2 ps |
-| hold WNS at FF, both modes | at least 0 | +1.4 ps | +7.2 ps |
-| ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +31.1 ps, hold +7.9 ps | +19.8 and +7.4 ps |
-| clock insertion at SS, latest register or RAM clock pin | at most 330 ps, `make check-clocks` | 315.2 ps (mean 298.8) | latest 386.3 ps (mean 361.0) |
-| hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 299 of 2,339 (12.8%) | 85.4% on the base by the same census |
-| routed instances, spares included | fewer than 97,122 | 93,032 | 97,122 |
-| power on the workload at TT | below 233.9 mW | 234.9 mW, **missed** (best trial 234.7, r18) | 233.9 mW |
-| SLVT share | at most 35% | 9.6% (8,933 cells) | 9.3% |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) | 1.34% |
-| port register skew | 5% of the period about the mean (44.6 ps) | 9.7 ps | 26.3 ps |
+| sign-off | SIGNOFF PASS with the release bars, [frozen] included | no release run yet (r19's layout passed) | base and ECO revision pass |
+| setup WNS at SS, 892.9 ps | at least +11.2 ps | +27.1 ps | +11.2 ps |
+| hold WNS at FF, both modes | at least 0 | +0.6 ps | +7.2 ps |
+| ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +27.1 ps, hold +8.3 ps | +19.8 and +7.4 ps |
+| clock insertion at SS, latest register or RAM clock pin | at most 330 ps, `make check-clocks` | 317.5 ps (mean 297.5) | latest 386.3 ps (mean 361.0) |
+| hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 379 of 2,282 (16.6%) | 85.4% on the base by the same census |
+| routed instances, spares included | fewer than 97,122 | 92,991 | 97,122 |
+| power on the workload at TT | below 233.9 mW | 234.7 mW, **missed** (lowest layout 234.5, r20) | 233.9 mW |
+| SLVT share | at most 35% | 9.6% (8,953 cells) | 9.3% |
+| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on r19's layout | 1.34% |
+| port register skew | 5% of the period about the mean (44.6 ps) | 9.7 ps on r19's layout | 26.3 ps |
 
 B0's clock tree has a trunk from the clk pin to a hub at the middle of the die, its
 clock gates at the centroids of their registers in SLVT, and the tree builder below the
@@ -118,8 +123,7 @@ What is closed for the base and the ECO revision: both at their own clocks with 
 specification held (table below), the ECO round within its caps, the hand-off views of
 both revisions within 5 ps of flat timing, and the integration notes
 (doc/integration.rst). What is open is listed under Known weaknesses: none of it is a
-target of the specification. signoff/pending holds two rows of B0, its views
-(`b0_handoff_views`), on which `make signoff-b0` fails, and its power (`b0_power`).
+target of the specification. signoff/pending holds one row of B0, its power (`b0_power`).
 Release 2.0 adds revision B0 to release 1.1's layouts, which are unchanged.
 
 The RTL is frozen at commit 3e8ff31 (synthesis settings 8f6d160); later RTL commits
@@ -182,21 +186,17 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
 
 ## Known weaknesses
 
-- B0's Liberty views read up to 5.8 ps pessimistic on setup and 5.3 ps optimistic on
-  hold against flat timing at `ahb_hwdata[26]`, an AHB input with 701 ps of setup and
-  148 ps of hold slack at the slow corner, where `make REVISION=b0 check-handoff` allows
-  5 ps (r19). The base's and the ECO revision's views stay within 2.8 ps. The cause has
-  not been diagnosed, and no fix has been tried.
-- B0 draws 234.9 mW on the workload at TT, 1.0 mW over the ECO revision. Fewer hold
-  cells, power recovery by the router and a lower setup aim were tried (best 234.7 mW,
-  r18). Its clock tree of SLVT buffers of x12 and larger draws about 9 mW in the leaf
+- B0 draws 234.7 mW on the workload at TT, 0.8 mW over the ECO revision (r20). Fewer
+  hold cells, power recovery by the router and a lower setup aim were tried (best
+  234.7 mW, r18), and the lowest of its layouts drew 234.5 mW (r20). Its clock tree of SLVT buffers of x12 and larger draws about 9 mW in the leaf
   buffers alone.
-- B0's clock insertion (315.2 ps, aim 330) moved by up to 13 ps between placements that
-  differed only in a setting that placement does not time (r16), so a change anywhere
-  before the tree can take it over its aim.
+- B0's clock insertion (317.5 ps, aim 330) moved by up to 13 ps between placements that
+  differed only in a setting that placement does not time (r16), and a placement with
+  every port cell moved to its pin took it to 332.6 ps (r20). A change anywhere before
+  the tree can take it over its aim.
 - B0's routed rounds repair hold with 3 ps more uncertainty than the constraints, since
   sign-off read up to 2.4 ps less hold than the router's timer on routed trials (r18).
-  292 of its 2,304 hold buffers are not needed, most of them bought by that margin.
+  354 of its 2,236 hold buffers are not needed (r20), most of them bought by that margin.
 
 - Mutant 9 survives: the acknowledge toggles cleared at the same clk edge as the end of
   the clk side's reset view instead of eight edges earlier. Without metastability, and
@@ -221,8 +221,8 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   against their own bar of 7.4 ps (`make hold-removal` as it now stands, on the same
   layout). The released layouts keep the rest, which cost area and leakage but no
   timing. The router's last hold repair at global route added 3,974 of them at ends that
-  already met hold. B0 repairs hold only on the routed layout, and needs 2,040 of its
-  2,339 hold buffers and delay cells (r19).
+  already met hold. B0 repairs hold only on the routed layout, and needs 1,903 of its
+  2,282 hold buffers and delay cells (r20).
 - The Liberty views read up to 2.4 ps more hold slack than flat timing of the block, at
   `ahb_hwdata[20]`, which has 182.9 ps of hold slack at the slow corner and 81.3 ps at
   the fast one (r14). The views carry no derate on their delay arcs, so the chip must

@@ -4,13 +4,18 @@
 # and FF, each within the bound. The hook under test is AGREEMENT_HOOK, and the released
 # flow's own is tools/hooks/post_read.tcl.
 AGREEMENT_REVISION ?= base
+# Revision B0 has a build folder of its own, so it is timed with REVISION=b0 and the others
+# without.
+ifneq ($(filter b0,$(AGREEMENT_REVISION)),$(filter b0,$(REVISION)))
+$(error AGREEMENT_REVISION=b0 goes with REVISION=b0, and base or eco with REVISION=base)
+endif
 AGREEMENT_BOUND := 2
 AGREEMENT_WORST := 20
 AGREEMENT_ENDPOINTS := 400
 AGREEMENT_DIR := build/agreement/$(AGREEMENT_REVISION)
 AGREEMENT_TEST := $(AGREEMENT_DIR)/$(basename $(notdir $(AGREEMENT_HOOK)))
 AGREEMENT_DEF := $(if $(filter eco,$(AGREEMENT_REVISION)),$(ECO_RESULTS),$(RESULTS_DIR))/final.def
-AGREEMENT_SPEF := $(if $(filter eco,$(AGREEMENT_REVISION)),$(ECO_HANDOFF_SPEF),$(HANDOFF_SPEF))
+AGREEMENT_SPEF := $(if $(filter eco,$(AGREEMENT_REVISION)),$(ECO_HANDOFF_SPEF),$(if $(filter b0,$(AGREEMENT_REVISION)),$(B0_SPEF),$(HANDOFF_SPEF)))
 AGREEMENT_PERIOD := $(if $(filter eco,$(AGREEMENT_REVISION)),$(ECO_PERIOD_PS),$(CLK_PERIOD_PS))
 AGREEMENT_INPUTS := $(AGREEMENT_DEF) $(AGREEMENT_SPEF)/SS.spef $(AGREEMENT_SPEF)/FF.spef $(FUNC_SDC) \
   flow/common.tcl flow/signoff_session.tcl flow/timer_compare.tcl

@@ -283,7 +283,7 @@ make check-eco        # instances touched, RAMs, power grid, SLVT and equivalenc
 make flow-parasitics  # the flow's own extraction of the routed base, for an ECO round in CI
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and standalone SDC of both revisions
 make check-handoff    # the views read back, the SDC against sign-off's, the views against flat timing
-make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco)
+make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco; REVISION=b0 AGREEMENT_REVISION=b0)
 make hold-removal     # each hold buffer timed without it, on sign-off's parasitics
 make hold-removal-planted  # the census must count a buffer as needed once its partner is gone
 make b0               # revision B0 from the base's netlist to GDS in build/b0 (REVISION=b0)

@@ -3,11 +3,14 @@
 # parasitics: worst slack and the worst endpoints of each reading, setup and hold at SS
 # and FF, each within the bound. The hook under test is AGREEMENT_HOOK, and the released
 # flow's own is tools/hooks/post_read.tcl.
-AGREEMENT_REVISION ?= base
-# Revision B0 has a build folder of its own, so it is timed with REVISION=b0 and the others
-# without.
+# Revision B0 has a build folder of its own, so it is timed with REVISION=b0, and the base
+# and the ECO revision without. The revision follows REVISION unless it is given, and a
+# revision that does not match the build folder stops the agreement.
+AGREEMENT_REVISION ?= $(if $(filter b0,$(REVISION)),b0,base)
+ifneq ($(filter timer-agreement build/agreement/%,$(MAKECMDGOALS)),)
 ifneq ($(filter b0,$(AGREEMENT_REVISION)),$(filter b0,$(REVISION)))
 $(error AGREEMENT_REVISION=b0 goes with REVISION=b0, and base or eco with REVISION=base)
+endif
 endif
 AGREEMENT_BOUND := 2
 AGREEMENT_WORST := 20

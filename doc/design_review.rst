@@ -284,14 +284,16 @@ its figure.
        windows checked on the base and 349 on the ECO revision, the rest
        never; mutants under seeds 1 to 7: every draw passed, and nine new
        checks catch 16 of the 31 survivors, the other 15 showing no
-       difference at the ports
+       difference at the ports; drc seeds 3, 6 and 8 (r17), 394 windows on
+       each revision; seeds 9 to 11 on both and 1 to 4 on B0 (r21), every
+       draw passed, B0 on 333 windows
 
 Revision B0 review
 ------------------
 
 The plan for revision B0 was read for faults in ordinary operation, at the limits
 and mode changes, and against the budgets, before its first layout. That gave B1 to
-B5. Building B0 gave B6 to B11.
+B5. Building B0 gave B6 to B11, and its release run B12.
 
 .. list-table::
    :header-rows: 1
@@ -412,4 +414,16 @@ B5. Building B0 gave B6 to B11.
        output port driven from farther. Holding the port nets and moving their
        cells to the pins at placement also closed the views, but the new
        placement took the latest clock to 332.6 ps.
-     - r20, and ``make REVISION=b0 check-handoff``
+     - r20, r21 (the release run), and ``make REVISION=b0 check-handoff``
+   * - B12
+     - The flow's sessions and sign-off's each pick the reference register of
+       the port delays as the one nearest the mean clock arrival. On B0 they
+       pick registers whose late arrivals differ by 2.4 ps, so the flow reads
+       the setup of B0's clk input ports 2.4 ps better than sign-off, and the
+       timer agreement fails on the ingress registers.
+     - low
+     - None in the layout: B0 meets its ingress aim at sign-off (+27.1 ps),
+       and the hand-off SDC carries sign-off's arrivals. Listed as a known
+       weakness.
+     - r21, ``make REVISION=b0 timer-agreement`` (fails,
+       listed)

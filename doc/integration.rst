@@ -74,7 +74,8 @@ placement, timing repair and spare cells are its own. ``make b0`` builds it in
 ``build/b0`` (``REVISION=b0``), its sign-off configuration is
 ``signoff/daisy_lfe_b0.toml``, and ``make REVISION=b0 handoff`` writes its views to
 ``build/b0/handoff``. Run r20 is its build record (r17, r18 and r19 its earlier
-builds), and the specification (Revision B0) gives its design.
+builds), run r21 its release sign-off, and the specification (Revision B0) gives its
+design.
 
 The sections from Clocks to Hand-off hold for B0 as they do for the ECO revision,
 except where this section says otherwise.
@@ -148,7 +149,7 @@ Hold is repaired once, on the routed wires, and the ingress registers to 8 ps of
 above the others. Every input port's first cell stands within 25 um of its pin, so
 each view's pin capacitance is that of a cell and a short wire.
 
-The figures below come from B0's sign-off and hand-off (run r20).
+The figures below come from B0's sign-off and hand-off in the release run (r21).
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +158,7 @@ The figures below come from B0's sign-off and hand-off (run r20).
    * - figure
      - B0
    * - static IR drop used of the block's 3%, in % and mV
-     - 1.72% (12.0 mV) on r19's layout
+     - 1.76% (12.3 mV)
    * - workload power at the typical corner, and the RAMs' share
      - 234.7 mW, 172.7 mW of it in the RAMs (estimate)
    * - views against flat timing, largest setup and hold difference at each

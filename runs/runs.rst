@@ -329,6 +329,16 @@ and the uncertainties of the specification; hold is at the fast corner.
      - 0
      - 14,844 (cells, sign-off, Q2)
      - r20-b0-port-buffers.rst
+   * - r21
+     - 3e8ff31
+     - release 2.0: clean-checkout ``make signoff SIGNOFF_ARGS=--release`` of f555133; base, ECO revision and B0 SIGNOFF PASS and every project check passed; B0's timer agreement; drc seeds
+     - +31.3 base, +11.2 ECO, +27.1 B0
+     - 0
+     - +7.2 base and ECO, +0.6 B0
+     - 0 edges
+     - 0
+     - 14,844 (B0 cells, sign-off)
+     - r21-release-2.0-b0.rst
 
 ``signoff.csv`` holds the figures that the sign-off command recorded, as it wrote them:
 those of the base in r09 (``make signoff SIGNOFF_ARGS=--record``) and those of the ECO

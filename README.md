@@ -27,36 +27,33 @@ tree and the scan buffers drive no unit's logic and are grey.
 
 ## Status
 
-**Release 2.0** is marked at commit 567fa41 (run r19). One
+**Release 2.0** is marked at commit f555133 (run r21). One
 `make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit rebuilt the
 base to GDS (its routed DEF equal byte for byte to release 1.1's), applied the ECO round
 (the same DEF again), built revision B0, and ran the sign-off command with the release
-bars and every project check on all three. The base and the ECO revision gave SIGNOFF
-PASS and passed every project check. B0 gave SIGNOFF PASS and passed every project check
-but one, so the run ended `signoff: failed: b0`.
+bars and every project check on all three. All three gave SIGNOFF PASS and passed every
+project check (`signoff: every step passed`, 2 h 43 min). Release 2.0 was first marked
+at 567fa41 (r19), where B0's views missed their bound; the commits between the two
+change B0's flow and the documents alone.
 
-**B0 is not yet signed off.** Release 2.0's B0 (r19) failed one project check: its
-Liberty views read up to 5.8 ps from flat timing at `ahb_hwdata[26]`, where
-`make REVISION=b0 check-handoff` allows 5 ps. Placement's own buffers had left 15 AHB
-write ports driving up to 75 um of wire, which a view carries as pin capacitance
-without its resistance. B0 now puts a buffer at the pin of every input port whose
-nearest cell is more than 25 um away, once the tree stands, and its views read within
-0.75 ps of flat timing (r20). A release run of B0 with that change has not been made
-yet. B0 still draws more power than its aim (234.5 mW against less than 233.9 mW),
-which stands in signoff/pending. B0 is the base's netlist laid out again at 892.9 ps
-with a clock tree of its own, hold repaired once on the routed wires, the timer
-setting of release 1.1 and spare cells, for a full-layer stepping. Every other target
-of its own is met.
+**B0 is signed off** with the release bars, [frozen] included, and meets every target
+of its own but one: it draws 234.7 mW on the workload against an aim below 233.9 mW,
+which stands in signoff/pending after three attempts (r18, r20). B0 is the base's
+netlist laid out again at 892.9 ps with a clock tree of its own, hold repaired once on
+the routed wires, the timer setting of release 1.1, a buffer at the pin of every input
+port whose nearest cell was more than 25 um away, and spare cells, for a full-layer
+stepping. Its Liberty views read within 0.75 ps of flat timing at every port, mode and
+corner (r21).
 
 | revision | clock | sign-off | layout | figures |
 |---|---|---|---|---|
-| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r19) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
-| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r19) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
-| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | r19's layout: SIGNOFF PASS with the release bars, [frozen] included, views 5.8 ps from flat timing; r20's layout: timing, placement, routing and power by sign-off, views within 0.75 ps, no release run yet | laid out again: own tree, placement, repair, 15 buffers at input pins, 1,020 spare cells | setup +27.1 ps, hold +0.6 ps, 92,991 cells, 234.7 mW (r20) |
+| base, `signoff/daisy_lfe.toml` | 925.9 ps (1.08 GHz) | SIGNOFF PASS with the release bars (r21) | the routed base | setup +31.3 ps, hold +7.2 ps, 97,122 cells, 229.0 mW |
+| ECO, `signoff/daisy_lfe_eco.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r21) | the base with 86 threshold swaps | setup +11.2 ps, hold +7.2 ps, 97,122 cells, 233.9 mW |
+| B0, `signoff/daisy_lfe_b0.toml` | 892.9 ps (1.12 GHz) | SIGNOFF PASS with the release bars (r21), [frozen] included; views within 0.75 ps of flat timing | laid out again: own tree, placement, repair, 15 buffers at input pins, 1,020 spare cells | setup +27.1 ps, hold +0.6 ps, 92,991 cells, 234.7 mW (r21) |
 
-| B0 target | B0 must reach | B0 (r20) | released figure |
+| B0 target | B0 must reach | B0 (r21) | released figure |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars, [frozen] included | no release run yet (r19's layout passed) | base and ECO revision pass |
+| sign-off | SIGNOFF PASS with the release bars, [frozen] included | SIGNOFF PASS, 29 checks, and every project check | base and ECO revision pass |
 | setup WNS at SS, 892.9 ps | at least +11.2 ps | +27.1 ps | +11.2 ps |
 | hold WNS at FF, both modes | at least 0 | +0.6 ps | +7.2 ps |
 | ingress inputs, flat timing with B0's hand-off SDC | setup above +19.8 ps, hold above +7.4 ps | setup +27.1 ps, hold +8.3 ps | +19.8 and +7.4 ps |
@@ -64,9 +61,10 @@ of its own is met.
 | hold buffers and delay cells unneeded | at most a fifth, `make hold-removal` | 379 of 2,282 (16.6%) | 85.4% on the base by the same census |
 | routed instances, spares included | fewer than 97,122 | 92,991 | 97,122 |
 | power on the workload at TT | below 233.9 mW | 234.7 mW, **missed** (lowest layout 234.5, r20) | 233.9 mW |
+| views against flat timing | within 5 ps at every port, mode and corner, `make check-handoff` | within 0.75 ps | within 2.8 ps |
 | SLVT share | at most 35% | 9.6% (8,953 cells) | 9.3% |
-| static IR drop | at most 3% per rail | 1.72% (12.0 mV) on r19's layout | 1.34% |
-| port register skew | 5% of the period about the mean (44.6 ps) | 9.7 ps on r19's layout | 26.3 ps |
+| static IR drop | at most 3% per rail | 1.76% (12.3 mV) | 1.34% |
+| port register skew | 5% of the period about the mean (44.6 ps) | 12.7 ps | 26.3 ps |
 
 B0's clock tree has a trunk from the clk pin to a hub at the middle of the die, its
 clock gates at the centroids of their registers in SLVT, and the tree builder below the
@@ -117,7 +115,8 @@ listed in doc/integration.rst (Changes from release 1.0 to 1.1):
 |---|---|---|---|---|---|
 | 1.0 | c45daf2 | r13 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -16.3 to +2.2 ps, under a bound widened to 3 ps above and 20 below |
 | 1.1 | 61c5902 | r15 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps, bound 5 ps either way |
-| 2.0 | 567fa41 | r19 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps; B0 -5.8 to +5.3 ps, over the bound |
+| 2.0, first mark | 567fa41 | r19 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps; B0 -5.8 to +5.3 ps, over the bound, so B0 not signed off |
+| 2.0 | f555133 | r21 | SIGNOFF PASS, release bars; setup +31.3 ps, hold +7.2 ps | SIGNOFF PASS, release bars; setup +11.2 ps, hold +7.2 ps, 86 swaps | -2.8 to +2.4 ps; B0 within 0.75 ps, signed off (setup +27.1 ps, hold +0.6 ps) |
 
 What is closed for the base and the ECO revision: both at their own clocks with every target of the
 specification held (table below), the ECO round within its caps, the hand-off views of
@@ -197,6 +196,17 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
 - B0's routed rounds repair hold with 3 ps more uncertainty than the constraints, since
   sign-off read up to 2.4 ps less hold than the router's timer on routed trials (r18).
   354 of its 2,236 hold buffers are not needed (r20), most of them bought by that margin.
+- B0's hold slack at FF is +0.6 ps (r21), at a tag RAM's write data pin of selector 9,
+  against +7.2 ps in the base and the ECO revision. It meets the target of 0, with the
+  least margin of the three.
+- `make REVISION=b0 timer-agreement` fails: on the 20 worst setup
+  endpoints at SS, all ingress registers, the router's timer reads up to 2.4 ps more
+  slack than sign-off's (bound 2 ps; hold and the fast corner within 0.53 ps, r21). The
+  timers agree on every delay. The SDC's reference register for the port delays is
+  picked in each session as the one nearest the mean arrival, and the two sessions
+  pick registers whose late arrivals differ by 2.4 ps. The flow's repairs therefore see
+  the setup of B0's clk input ports 2.4 ps better than sign-off does; the hand-off SDC
+  carries sign-off's arrivals.
 
 - Mutant 9 survives: the acknowledge toggles cleared at the same clk edge as the end of
   the clk side's reset view instead of eight edges earlier. Without metastability, and
@@ -231,10 +241,14 @@ own extraction the base reads +1.1 ps at 892.9 ps, so CI's round swaps 500 cells
   one signal as switching together, up to 11.5 ps pessimistic on setup against sign-off
   on some paths (r14). Its repairs were driven by that reading. A new build may time
   those inputs one by one (`TIMER_INPUTS=separate`), which agrees with sign-off within
-  0.27 ps, but no full build has been made with it.
-- Sign-off's drc has checked 394 of the die's 672 windows of the base and 384 of the ECO
-  revision over nine and eight draws (r14, r17), and 135 of B0's (default draw, r19). Its draws favour some
-  windows, so the other 278 of the base have never been run through the deck. Under seeds 1 to 7 the mutants
+  0.27 ps on the ECO revision (r14, r21). B0 is built with it; the base and the ECO
+  revision keep their released reading.
+- Sign-off's drc has checked 394 of the die's 672 windows on the base and on the ECO
+  revision over nine draws each (r14, r17), and seeds 9 to 11 drew 311 windows on each
+  (r21), whose union with the earlier draws was not formed because their window tables
+  were not kept. B0 has been checked on 333 windows over five draws (r21). The draws
+  favour some windows, so up to 278 windows of the released revisions and 339 of B0's
+  have never been run through the deck. Under seeds 1 to 7 the mutants
   left 15 survivors with no difference at the ports (a never-selected input, counter
   gates that add zero on extra edges, undefined read cycles and counter bits beyond 2^23
   events), listed in runs/r14-release-1.1-checks.rst.
@@ -283,7 +297,7 @@ make check-eco        # instances touched, RAMs, power grid, SLVT and equivalenc
 make flow-parasitics  # the flow's own extraction of the routed base, for an ECO round in CI
 make handoff          # GDS, LEF, Liberty, netlist, SPEF and standalone SDC of both revisions
 make check-handoff    # the views read back, the SDC against sign-off's, the views against flat timing
-make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco; REVISION=b0 AGREEMENT_REVISION=b0)
+make timer-agreement  # the router's timer against sign-off's on one revision (AGREEMENT_REVISION=eco; REVISION=b0 for B0)
 make hold-removal     # each hold buffer timed without it, on sign-off's parasitics
 make hold-removal-planted  # the census must count a buffer as needed once its partner is gone
 make b0               # revision B0 from the base's netlist to GDS in build/b0 (REVISION=b0)

@@ -242,8 +242,22 @@ to 11 cannot be formed from the files here; it is at least 394. The tables are
 first, ``runs/r21-drc-map-REVISION.txt``, both written by ``scripts/drc_windows.py``,
 which now heads them so.
 
+CI
+--
+
+``.ci/run`` from a clean clone of 19eddc9 (this record's first commit) with an empty
+``HOME`` passed all 15 steps in 1,284 s (21.4 minutes, aim 30)::
+
+   --- flow through detailed routing and GDS: passed in 204 s
+   --- early sign-off of the base's and B0's placed designs: passed in 643 s
+   --- ECO round 1 at 892.9 ps: passed in 383 s
+   15 passed, 0 failed in 1284 s
+
+Its base came out as the released routed DEF byte for byte (90eeb13ff48b82e7...), and
+B0's floorplan, grid, scan, placed and spares DEFs equal those of the release run byte
+for byte. The commit that adds this section changes records alone.
+
 Not run
 -------
 
-- CI from a clean clone of the records' commit. The commit's own CI run measures it.
 - The mutants under further seeds.

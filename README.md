@@ -170,10 +170,10 @@ footprint and place, so no wire changes.
 No round failed. The trial showed how far the same method reaches: it closed a 16.1
 ps miss at 870 ps on 53 endpoints.
 
-From a clean clone of 45a659f with no `HOME`, CI passed all 15 steps in 17.3 minutes
-(r17). It rebuilt the base to the released routed DEF byte for byte, and took B0
-through placement and spares, byte for byte B0's signed-off placement, and through
-early sign-off.
+From a clean clone of 19eddc9 with no `HOME`, CI passed all 15 steps in 21.4 minutes
+(r21; 17.3 minutes at 45a659f in r17). It rebuilt the base to the released routed DEF
+byte for byte, and took B0 through placement and spares, byte for byte B0's
+signed-off placement, and through early sign-off.
 
 CI builds the base from a clean clone, proves its netlist equal to the RTL, extracts
 it with the flow's own rules, runs ECO round 1 at 892.9 ps on that extraction, and

@@ -502,7 +502,8 @@ Table updates
 Software writes the shadow boundaries (BOUND_LO and BOUND_HI), then writes 1 to
 COMMIT. The commit crosses to the clk domain. There it loads all seven
 boundaries and advances the epoch by one (modulo 128) at one clk edge, and
-starts a commit sweep of 1,024 cycles (specification, Table update and epoch).
+starts a commit sweep (specification, Table update and epoch), whose length
+is given under STATUS.
 The apply cycle is the first cycle that uses the new boundaries and epoch.
 
 - Range selection uses unsigned compares. The partition of a key is the number
@@ -543,8 +544,8 @@ Where requests meet
        and counted in FILLS_DROPPED.
    * - a fill candidate less than four cycles after an accepted one, or
        during a sweep
-     - dropped and counted. Outside the reset sweep, any two cache writes are
-       at least four cycles apart.
+     - dropped and counted. The write slots of fills and sweeps are under
+       specification, Fill.
    * - a fill and a lookup on one RAM row (or any row) in one cycle
      - The fill takes the cycle in all twelve selectors. The lookup reads in
        a later cycle and sees the new row.
@@ -848,9 +849,9 @@ The counters are 32 bits wide, wrap, and clear when the clk domain is reset.
 for each candidate dropped. Every contention cycle creates exactly one fill
 candidate, and each candidate ends as written or dropped. A candidate is
 dropped when another partition's candidate was chosen in the same cycle, when a
-cache write was accepted in the three decision cycles before, when a sweep
-runs, when its request epoch is no longer current at row assembly, or when
-``pres_valid`` was low for its result.
+fill or commit-sweep row was accepted in the three decision cycles before, when
+a sweep runs, when its request epoch is no longer current at row assembly, or
+when ``pres_valid`` was low for its result.
 
 When no key is in flight and at least L + 6 cycles have passed since the last
 arbitration, and no ``rst_n`` came in between, these hold:
@@ -885,8 +886,8 @@ must run during the reset.
   normal results.
 - The epoch returns to 0, the committed boundaries to zero, the staged commit
   is discarded and the counters clear.
-- From cycle m + 2 the reset sweep writes all 256 rows invalid, one row per
-  cycle, with lookups off (STATUS.SWEEP_ACTIVE).
+- The reset sweep takes rows 0 to 255 in cycles m + 1 to m + 256, one per
+  cycle, and writes them invalid, with lookups off (STATUS.SWEEP_ACTIVE).
 - ``ing_ready`` stays 0 until the sweep has finished and a commit has loaded
   the boundaries (TABLE_READY), at power-up too. A commit that reaches the clk
   side during the reset sweep is staged and applied when the sweep ends, with

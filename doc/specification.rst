@@ -268,9 +268,10 @@ a fill candidate. The fill unit decides in the cycle after the arbitration,
 when ``contention_q`` is seen, and takes the winner's key, set, victim, kept
 way and request epoch from its issue register with ``grant_q``.
 
-- At most one cache write (fill or sweep) is accepted every four cycles. A
-  candidate is accepted only if no write was accepted in the three decision
-  cycles before.
+- At most one fill or commit-sweep row is accepted every four cycles. A fill
+  candidate or commit-sweep row is accepted only if neither was accepted in the
+  three decision cycles before. The reset sweep takes a row in every cycle and
+  holds no later write slot.
 - Among several contending partitions in one cycle, the fill unit picks the
   first at or after a pointer, wrapping at P. The pointer starts at partition 0
   after ``rst_n`` and moves to the partition after the chosen one whenever a
@@ -350,7 +351,9 @@ returns to clear COMMIT_PENDING.
   it loads all seven boundaries and advances the epoch by one (modulo 128) at
   one clk edge. The apply cycle is the cycle that begins at that edge, the
   first to use the new values. A commit sweep then writes every row (256) with
-  all ways invalid, one row per write slot, which takes 1,024 cycles.
+  all ways invalid, one row per write slot, from the first free slot in or
+  after the apply cycle. Its length is given under STATUS in the interface
+  document.
 - Lookups continue during a commit sweep, and fill candidates are dropped while
   it owns the write slots (Fill).
 - A commit that arrives while a sweep runs is copied into the staged copy at
